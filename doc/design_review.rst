@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work by three reviewers who had no part in
+it and had only the block's requirements and the plan. Each hunted one kind of
+failure: ordinary operation, limits and mode changes, and budgets. They worked
+concrete cases through the plan, recomputed its budgets and reported only
+faults they could show. The plan was fixed as the table gives, and Plan
+describes the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Four tokens moving in step cannot reach their homes on four different
+       edges, so all homes decide on one edge. A bid accepted at A2 re-enters
+       another token at A0 from a stale group best and gets a second status.
+     - high
+     - All homes decide at ring phase 0. The broadcast carries up to four
+       decisions, and group bests, tokens and trackers are cleared of all of
+       them.
+     - ``make model`` (pipeline), ``test=contention``
+   * - DR-2
+     - Phy 0 opens to {4, 8}. It bids in token 2 while phy 4 is busy, then also
+       in token 1 once phy 4 closes, and both homes accept it. Two homes can
+       likewise claim RMB0 on one edge.
+     - high
+     - An OPEN keeps the token group chosen at its first entry. Buffers are
+       claimed through a fixed-priority grant across homes, and the loser gets
+       RETRY.
+     - ``test=contention``, ``test=ratematch``, ``make model``
+   * - DR-3
+     - Phy 12 is accepted as a destination while its own OPEN, sent before it
+       saw ``phy_conn_valid``, is being captured. The OPEN looks legal and is
+       accepted, so phy 12 ends up in two connections.
+     - high
+     - Accepting phy *d* cancels *d*'s OPEN with RETRY, including one captured
+       up to two cycles before the homes see it. No home accepts a source that
+       is connected or accepted on the same edge. The pin behavior is in
+       Interface, Destination acceptance and the phy's own OPEN.
+     - ``test=contention`` (capture 0 to 3 cycles after the accept),
+       ``make model`` with the ingress register
+   * - DR-4
+     - A buffer that drops all primitives loses RRDY, ACK, DONE and CLOSE
+       between a 6 Gb/s initiator and a 3 Gb/s target, so mixed-rate SSP and
+       STP connections fail. A frame-descriptor FIFO also overflows on many
+       short frames while the SRAMs are nearly empty.
+     - high
+     - An ordered queue in flops keeps the stream order, only deletable
+       primitives are dropped, and source credits follow the smaller free
+       space. In the design the kept pairs stay whole in the SRAMs and the
+       queue holds K-flag runs (Plan, Rate matching).
+     - ``test=ratematch``
+   * - DR-5
+     - In a core reset alone the AXI slave can accept a write just after the
+       register file was cleared. An OPEN cleared by the reset is never
+       answered, so its phy can send no other, and a connected source keeps
+       sending on old credits.
+     - high
+     - A sequencer drops ``phy_ready`` and the AXI ready outputs first, resets
+       the core one ``axi_clk`` cycle later and raises ready a cycle after
+       release. A falling ``phy_ready`` voids pending OPENs, connections and
+       credits.
+     - ``test=core_reset``, four-state reset simulation
+   * - DR-6
+     - A microsecond tick between the sampling of two bids reads one at a count
+       higher, which then wins against the stated order (about 2 of 80
+       contended circles). A wait time of FFFFh wraps to 0 and loses every
+       compare.
+     - medium
+     - Counters advance only on the edge before a circle's first group best,
+       the prescaler is a multiple of four cycles, and counters saturate at
+       FFFFh.
+     - ``test=contention``
+   * - DR-7
+     - Phy 0 (wait 100) is partially blocked by phy 4, whose OPEN to idle
+       phy 5 has wait 10. Both bid in token 1 and phy 0 wins each circle, so
+       phy 4 waits for the timeout while repeated entries fill the tracker. Two
+       phys opening each other get a second status from an entry that expires
+       on stale state.
+     - medium
+     - A blocked request is masked from all group bests until its blocker is
+       answered or its timer expires. A request has one entry, and trackers
+       drop entries on the broadcast.
+     - ``test=pathway``, ``make model`` (messages, deadlock)
+   * - DR-8
+     - The port buffers and a 17:1 select without 4-input muxes or five-input
+       cells bring the block near 45,000 cells at depth 8, more than
+       ``TRACKER_DEPTH`` can take back.
+     - medium
+     - Units re-budgeted with decoded AND-OR selects and no segment pipeline
+       register unless timing needs one. The depth is set nearest 38,000 and
+       the documents are corrected to the measured count.
+     - first synthesis record in runs/
+   * - DR-9
+     - The north phy pins do not fit 1,500 um of met2 at two-track spacing
+       (1,630 slots), and the 161 ``pt_out`` pins do not fit a 199 um band at
+       two met3 tracks (146 slots).
+     - medium
+     - North and south pins on met2 and met4, bands of at least 200 um, and
+       one-track met3 spacing where two tracks do not fit (Plan, Bands and
+       pins).
+     - floorplan check in CI, first placement
+   * - DR-10
+     - The 12-cycle bound fails for host 12 to drive 5 while drive 5 has its
+       own OPEN pending. The request is partially blocked and answered at
+       edge 13 or after a timeout.
+     - medium
+     - The bound applies to uncontended OPENs, defined as no other OPEN pending
+       for the destination group and an idle phy in the destination set.
+     - ``test=latency``
+
+Also noted and taken into the plan:
+
+- The pass-through stages have no reset, so a core reset does not break the
+  two-cycle bus (``test=core_reset``).
+- The tree builder balances each clock alone, so the clock script brings the
+  two trees' insertion delays together (first placement and its clock tree).
+- The group best uses six parallel compares, because a two-level tree does not
+  fit the cycle (first synthesis record in runs/).
+- The SRAM read capture is a rising-edge register, because no negative-edge
+  scan flop survives the cell list (first synthesis record in runs/).

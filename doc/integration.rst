@@ -1,0 +1,145 @@
+Integration notes
+=================
+
+sas_ecm is delivered as one hard block. Its phys sit on the north and south
+edges, the register interface on the west edge, and the neighbor's
+pass-through bus crosses it from the east edge to the west. The chip supplies
+two related clocks, two resets, power on met5 and the scan controls. Port
+behavior is given in Interface, and the block's design in Plan.
+
+Clocks
+------
+
+- ``clk`` (80 MHz) and ``s_axi_aclk`` (40 MHz) must come from one source. Each
+  ``s_axi_aclk`` rising edge must arrive at its pin together with a ``clk``
+  rising edge at its own pin.
+- Paths between the two clocks are timed inside the block as single-cycle paths
+  of ``clk``, with both pins' edges taken as coincident. The block balances its
+  own two trees (Plan, Clocking). Any arrival difference that the chip's clock
+  tree leaves between the two pins must be given to us as clock latency, so that
+  the block's constraints include it.
+
+Resets
+------
+
+- ``rst_n`` may be asserted asynchronously, for as little as 1 ns, and released
+  at any time. It is synchronized inside, so the chip needs no synchronizer for
+  it.
+- ``s_axi_aresetn`` is synchronous to ``s_axi_aclk`` and is timed like the other
+  ``s_axi_*`` inputs.
+- Either reset may be applied alone, and no order between them is required.
+  Interface, Resets gives what each does alone.
+- During a core reset ``phy_ready`` is low, and the link layers must hold their
+  OPENs and streams until it rises.
+- Neither reset stops the pass-through bus.
+
+Credits
+-------
+
+The block forwards credits and holds no stream buffer on a direct connection,
+so the receiving link layer's credits must cover the whole loop. For a
+connection from phy *s* to phy *d*:
+
+- A transmit credit from *d*'s link layer leaves the block as a receive credit
+  to *s* 2 cycles later.
+- *s*'s link layer sends a pair *L*\ :sub:`s` cycles after the credit, both
+  counted at the block's pins.
+- The pair reaches *d*'s pins 2 cycles after it enters the block.
+- *d*'s link layer grants the credit again *L*\ :sub:`d` cycles after the pair
+  arrives.
+
+The round trip is therefore *R* = 4 + *L*\ :sub:`s` + *L*\ :sub:`d` cycles of
+``clk``. A link carries *r* pairs a cycle, which is 0.94 at 6 Gb/s (150 M dwords
+a second against 160 M), 0.47 at 3 Gb/s and 0.23 at 1.5 Gb/s. For full rate
+the link layer must grant at least
+
+    *C* = ⌈ *r* × (4 + *L*\ :sub:`s` + *L*\ :sub:`d`) ⌉
+
+credits. With two link layers of one design (*L*\ :sub:`s` = *L*\ :sub:`d` =
+*L*), *C* = 4 + 2\ *L* covers every rate.
+
+On a connection through a rate-match buffer the faster phy takes its credits
+from the buffer, and the slower phy's loop is 5 cycles inside the block plus
+its own latency (Plan, Rate matching). At half the rate or less that needs
+fewer credits than the direct path, so credits sized as above also cover it.
+
+Pin placement
+-------------
+
+=====  =====================================================================================================================================  ==========
+Edge   Ports                                                                                                                                  Layers
+=====  =====================================================================================================================================  ==========
+North  ``phy_*`` of phys 0 to 7 in phy order west to east, ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` at the middle, ``scan_in[6:0]``  met2, met4
+South  ``phy_*`` of phys 8 to 15 in phy order west to east, ``scan_out[6:0]``                                                                 met2, met4
+West   ``s_axi_*``, ``scan_in[7]``, ``scan_out[7]``, north end                                                                                met3
+West   ``pt_out_*``, south end                                                                                                                met3
+East   ``pt_in_*``, south end                                                                                                                 met3
+Top    ``VPWR``, ``VGND``                                                                                                                     met5
+=====  =====================================================================================================================================  ==========
+
+Plan, Bands and pins gives the spans and spacing. The block uses met1 to met4
+for signals and met5 for its grid, so the chip routes no signal over it.
+
+Power
+-----
+
+- The block has VPWR and VGND pins on met5. The SRAMs' vccd1 and vssd1 are
+  joined to VPWR and VGND inside the block, so the chip supplies one 1.8 V
+  rail pair.
+- The block's IR budget is 3% per rail from its met5 pins inward, taken at the
+  typical corner (Plan, Power). The chip grid's drop to those pins adds to it,
+  so the chip's own limit must leave the block its 3%.
+- The block's IR analysis takes each SRAM at 5 mW.
+
+Timing at the ports
+-------------------
+
+The block is closed against these external delays, with 0.4 ns setup and 50 ps
+hold uncertainty. Every ``phy_*`` and ``pt_*`` port has its register at the
+pins.
+
+===========  ==============  ==============  ==============  =====================
+Ports        Clock           Input delay     Output delay    Left inside (in, out)
+===========  ==============  ==============  ==============  =====================
+``phy_*``    ``clk``         0.1 to 4.4 ns   0.0 to 5.0 ns   7.7 ns, 7.1 ns
+``pt_*``     ``clk``         0.1 to 6.8 ns   0.0 to 6.8 ns   5.3 ns, 5.3 ns
+``s_axi_*``  ``s_axi_aclk``  0.1 to 10.0 ns  0.0 to 10.0 ns  14.6 ns, 14.6 ns
+===========  ==============  ==============  ==============  =====================
+
+The pass-through bus has a fixed latency of two ``clk`` cycles. Its first stage
+sits at the east pins and its second at the west pins, so the 6.8 ns at each
+end is what the chip has for the wires to and from the neighbor.
+
+Scan
+----
+
+- Eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Each chain holds
+  flops of one clock domain (seven on ``clk``, one on ``s_axi_aclk``), so no
+  lockup latch is needed between them.
+- Shift is ``scan_en`` = 1 and ``test_mode`` = 1 with both clocks at 20 MHz.
+  Capture is ``scan_en`` = 0 and ``test_mode`` = 1. Functional mode has both
+  low.
+- ``test_mode`` bypasses the reset synchronizer, so ``rst_n`` drives the core
+  reset directly in test.
+- The SRAMs are outside the chains, and the block has no memory self-test.
+- Chain lengths come from the first scan insertion and are given with the
+  netlist.
+
+Hand-off views
+--------------
+
+``make`` builds all six views from a clean checkout.
+
+=======  =================================================================
+View     Contents
+=======  =================================================================
+GDS      routed layout, with the cells and SRAMs merged
+LEF      abstract with the pins, met1 to met4 obstructed and the met5 grid
+Liberty  timing model at the slow and fast corners
+Netlist  routed Verilog netlist with the scan chains stitched
+SPEF     parasitics of the routed block
+SDC      constraints for the ``func`` and ``shift`` modes
+=======  =================================================================
+
+The SRAMs have typical-only timing models, so the Liberty arcs through the
+rate-match buffers are estimates at both corners.

@@ -1,0 +1,484 @@
+Plan
+====
+
+sas_ecm switches the dword-pair streams of sixteen 6 Gb/s SAS phys and decides
+their OPEN requests. It is one flat level on sky130hd, clocked at 80 MHz, with
+about 38,000 standard cells and eight sky130_sram_1kbyte_1rw1r_32x256_8 macros.
+The ports, registers and the behavior seen at them are given in Interface.
+Where this note and the block's requirements differ, the requirements hold.
+
+- A pair is captured at the source's pins, crosses one crossbar segment and
+  leaves from a register at the partner's pins.
+- Four group arbiters on a token ring decide OPENs. Arbiter A\ *g* decides for
+  the destination phys of group *g* and holds that group's token and
+  partial-pathway tracker.
+- Four rate-match buffers carry the fast-to-slow direction of connections
+  between phys of different link rates.
+- An AXI4-Lite slave on the half-rate clock reaches a register file on the
+  core clock.
+- The neighbor's 161-bit trace-and-statistics bus crosses the block in two
+  register stages.
+
+Units
+-----
+
+=======================  =====  ==============================================================  ================
+Unit                     Count  Contents                                                        Cells
+=======================  =====  ==============================================================  ================
+Port ingress             16     stream and OPEN input registers, wait-time counter, checks      3,800
+Port egress              16     output registers, status, connection indication, ``phy_ready``  1,900
+Crossbar segment         4      four 67-bit outputs with a 17:1 select, buffer-write select     16,800
+Group arbiter            4      group best, ring hop, decisions, phy state, broadcast           9,400
+Partial-pathway tracker  4      ``TRACKER_DEPTH`` entries                                       2,600 at depth 8
+Rate-match buffer        4      two SRAM wrappers, pointers, read capture, K-flag queue         5,600
+Register slave           1      AXI4-Lite slave, register file and per-phy counters             4,500
+Pass-through             1      two 161-bit register stages without reset                       350
+Clocking                 1      reset synchronizer, sequencer, clock gates                      200
+Total                                                                                           45,150
+=======================  =====  ==============================================================  ================
+
+The cell figures are the plan's estimate until the first synthesis counts them.
+The flow also adds about 4,550 buffers at the ports when the floorplan is made.
+
+``TRACKER_DEPTH`` defaults to 8 in the RTL and may be set from 4 to 16. Each step
+of depth costs about 325 cells across the four trackers. After the first
+synthesis we set the depth that brings the count nearest 38,000 and correct the
+planned size in these documents to the measured count. At the estimate above
+the depth is 4 (about 43,850 cells). No function is padded or cut to reach the
+figure, and all units are built at full size from the first synthesis.
+
+Data path and credits
+---------------------
+
+- A pair is captured in the input register at the source's pins, passes the
+  select of the destination's segment and is captured in the output register at
+  the destination's pins. It reaches the partner two cycles after the source
+  sent it, on all sixteen ports at once.
+- Segment *g* drives outputs 4g to 4g+3. Each output bit has a decoded 17:1
+  AND-OR select over the sixteen input registers and the group's rate-match
+  buffer, about 12 cells a bit. The select is built from two- to four-input
+  AND-OR cells because the 4-input muxes and the cells of five or more inputs
+  are off the cell list.
+- The longest stream path runs from a north input register to a south output
+  register, about 1,600 um through the 17:1 select. We estimate it at 6 ns of
+  the 12.1 ns left after the setup uncertainty, so the segments have no
+  pipeline register. One is added only if placed timing shows the need, and it
+  would change the two-cycle latency in Interface, Streams and credits.
+- A transmit credit from a connected destination takes the reverse route
+  through a one-bit select and leaves as a receive credit to the source two
+  cycles later.
+- The block holds no stream storage outside the rate-match buffers. The link
+  layers cover the credit round trip (Integration notes, Credits).
+
+Rate matching
+-------------
+
+A connection between phys of different link rates sends its fast-to-slow
+direction through the rate-match buffer of the slower phy's group (RMB0 to RMB3
+for groups 0 to 3). The other direction is switched directly. A buffer serves
+one connection at a time. It is claimed when the OPEN is decided and emptied
+when the connection ends.
+
+Storage
+~~~~~~~
+
+- The two macros of a buffer share one address. One holds dword 0 and the other
+  dword 1 of each kept pair, so a buffer holds 256 pairs. The SRAMs hold no K
+  flags.
+- A queue in flops holds the K-flag pattern of the kept pairs as runs. An entry
+  is the 2-bit pattern {K1, K0} and the length of a run of consecutive kept
+  pairs with that pattern (1 to 256, held as length minus one in 8 bits). The
+  queue has 16 entries.
+- The drain reads the SRAMs in order and takes the K flags from the head entry,
+  so the kept stream is replayed exactly.
+- A pair is dropped only when both its dwords are deletable primitives
+  (Interface, Rate matching). A pair with one deletable primitive is kept whole.
+
+We chose this over a queue of data-run lengths and single primitive dwords (the
+form reviewed as DR-4 in Design review). That form splits a pair made of one
+primitive and one data dword between the queue and the SRAMs. The drain would
+then re-pair dwords across entries, and an SRAM word would no longer hold one
+output pair. Keeping each kept pair whole keeps the pairing. The cost is that
+a deletable primitive sharing a pair with another dword is passed on rather
+than dropped, which the protocol allows.
+
+Credits and timing
+~~~~~~~~~~~~~~~~~~
+
+- The faster phy gets its receive credits from the buffer. A credit is granted
+  only while the credits outstanding are fewer than the smaller of the free
+  SRAM words and the free queue entries. Each credit is counted against one
+  queue entry because any pair may start a new run.
+- The drain sends one pair to the slower phy for each transmit credit that phy
+  grants.
+- The buffer-write select in the segment picks the source's pair, K flags and
+  valid. The pair is written through port 0 at the edge after its input
+  register.
+- The drain reads through port 1 while it holds an unused credit and the
+  buffer holds a pair. A credit captured at edge *c* is counted at *c*\ +1, the
+  macro takes the read address at *c*\ +2, the read data is captured at
+  *c*\ +3 and the output register takes the pair at *c*\ +4. The pair is at
+  the pins in cycle *c*\ +5.
+- The macro drives read data after the falling edge. It is captured by a
+  rising-edge register at the macro's read pins, because no negative-edge scan
+  flop is on the cell list. The data then has half a cycle to reach that
+  register. The macros have typical-only timing models, so the figures on this
+  path are estimates.
+- The drain reads only words written at an earlier edge, because a read of the
+  word being written on the other port is not defined by the macro.
+
+Arbitration pipeline
+--------------------
+
+The arbiters sit on a ring in the order A0, A1, A3, A2 and back to A0, which
+follows their places in the floorplan. Arbiter A\ *g* is home to the token of
+destination group *g*.
+
+- Four tokens circulate, one hop a cycle, so each arbiter holds one token in
+  each cycle. A token carries one bid, which is an 80-bit key {wait time,
+  source SAS address} and the bid's source phy.
+- The ring phase is a 2-bit count. At phase 0 each token is at its home. It
+  starts a circle there with the home's best bid for its group, visits the
+  other three arbiters at phases 1 to 3 and is decided at home on the next
+  phase-0 edge. All four homes therefore decide on the same edge, once every
+  four cycles.
+- In each cycle an arbiter registers its group's best bid for the token due
+  next. It compares the four keys pairwise in parallel (six comparators),
+  because a two-level tree does not fit the cycle.
+- At each hop the arbiter compares the passing bid with its group best and
+  forwards the winner in the same cycle. The larger key wins and equal keys go
+  to the lower phy number. This 80-bit compare and forward must fit one cycle,
+  because a hop cannot take two without breaking the bound below.
+- A pending OPEN bids in one token only. Its group is chosen in the cycle after
+  capture (Interface, Normal operation) and kept until the OPEN is answered.
+- All wait-time counters advance together, on the edge before the one that
+  registers a circle's first group best. The microsecond prescaler counts in
+  steps of four cycles. All bids in a circle are therefore compared at one
+  count.
+
+Decisions
+~~~~~~~~~
+
+- At home the winner is taken on a phy of its eligible set in the home's group,
+  as Interface, Normal operation gives. A partial block goes to the home's
+  tracker (`Partial pathways`_).
+- A home never accepts a winner whose source is in a connection or is accepted
+  as a destination on the same edge. Accepting phy *d* as a destination
+  cancels *d*'s own OPEN with RETRY, also when that OPEN was captured in the two
+  cycles before the homes can see it.
+- The rate-match buffers are shared between homes. The decisions of one edge
+  claim them through a fixed-priority grant, lowest home first, and a loser is
+  answered RETRY.
+- The up to four decisions of an edge are broadcast to all arbiters and
+  trackers in the next cycle. Each arbiter removes those sources from its
+  group bests and its token, and each tracker drops entries that name them,
+  before it compares or times again. These are the pipeline's only bypasses.
+
+Uncontended OPEN
+~~~~~~~~~~~~~~~~
+
+An OPEN is uncontended when no other OPEN is pending for its destination group
+and its eligible set holds an idle phy. Counted in rising edges after the one
+that captures it:
+
+=========  ==============================================================
+Edge       Step
+=========  ==============================================================
+0          OPEN captured in the input register, ingress checks
+1          group best for the token due next registered at the source's arbiter
+2 to 5     bid enters its token (waits 0 to 3 edges for the token)
+3 to 9     decided at the token's home, 1 to 4 hops after entry
+4 to 10    status in the output register at the source's pins
+5 to 11    first edge that samples ``phy_open_status_valid`` high
+=========  ==============================================================
+
+With ring positions A0 = 0, A1 = 1, A3 = 2 and A2 = 3, a bid entering at
+position *q* for home position *h* is decided 4 − ((*q* − *h*) mod 4) hops later,
+so a bid entering at the home itself takes all four. The bench's
+``open_cycles`` is the last row, and its worst case is 11 edges against the
+bound of 12. With one edge of slack, no stage may be added to this pipeline
+without taking one out.
+
+Bids from one group's phys for one destination group, captured on one edge,
+meet in one circle. A bid captured at edge *e* joins the circle whose visit to
+its arbiter falls at edge *e*\ +2 or later. Bids from different groups meet when they join the same
+circle of their destination group's token.
+
+Partial pathways
+----------------
+
+Each arbiter has a tracker for blocks on its own group's phys. An entry holds
+the blocked phy, the blocking phy, the blocked request's pathway blocked count
+and a partial pathway timer in microseconds.
+
+- An entry is made at home when the winner's eligible phys in the group are all
+  busy and at least one has an OPEN outstanding. The blocker is the
+  lowest-numbered such phy. A request has at most one entry.
+- While the entry stands, the blocked phy is masked from all group bests. Its
+  OPEN stays pending and keeps its token group.
+- The entry is dropped when the broadcast names the blocker or the blocked phy,
+  or when either phy's ``phy_ready`` falls. A blocked request still pending
+  then bids again in the next circle.
+- Timers count on the microsecond tick. At ``PP_TIMEOUT`` the entry ends in
+  pathway recovery at the next decision edge, compared as Interface, Partial
+  pathways gives.
+- A full tracker answers the winner RETRY.
+
+The depth decides how many blocked requests wait and how many are answered
+RETRY. It does not change the stream throughput.
+
+Clocking
+--------
+
+- ``clk`` carries ``core_clk`` (12.5 ns) and ``s_axi_aclk`` carries ``axi_clk``
+  (25 ns). Both come from one source, and each ``axi_clk`` rising edge is also
+  a ``core_clk`` rising edge.
+- The AXI slave runs on ``axi_clk``. It holds one whole access for one
+  ``axi_clk`` cycle as a request with its address, data and strobes. The
+  register file on ``core_clk`` applies it at the core edge inside that cycle
+  and answers with an acknowledge, which the slave samples at its next edge.
+- These are timed synchronous paths with no synchronizers and no exceptions.
+  Paths between the clocks are timed at the nearest edge pair, one core period.
+- The tree builder balances each clock alone. The clock script builds the core
+  tree first and then places a clkbuf chain at the root of the AXI tree to
+  bring its insertion delay to the core tree's.
+- We budget about 100 hold cells on the crossing.
+- Wide register banks that load only on an event, such as the AXI access and
+  the SRAM read capture, sit behind clock gates.
+- In the ``shift`` mode both clocks run at 50 ns.
+
+Resets and the sequencer
+------------------------
+
+The behavior at the pins is given in Interface, Resets.
+
+- ``rst_n`` passes a two-flop synchronizer. Its raw value reaches nothing else.
+- The synchronized request drives a sequencer. On assertion it drops
+  ``phy_ready`` and stops the AXI slave from starting accesses. A sequencer
+  flop on ``axi_clk`` takes the request at the next ``axi_clk`` edge, and the
+  core logic is in reset from the core edge after it.
+- On release the core logic leaves reset first, and ``phy_ready`` and the slave
+  return one cycle later.
+- A request that finds the core in reset gets no acknowledge, and the slave
+  ends the access with SLVERR.
+- ``s_axi_aresetn`` resets the slave alone. A request handed to the core is
+  always seen by a core edge before the next ``axi_clk`` edge can clear it, so
+  an access is applied whole or not at all.
+- The pass-through stages have no reset, so neither reset interrupts the bus.
+- Logic resets synchronously. Every scan flop is then a 4-input sdfxtp,
+  because the scan flops with asynchronous reset have five inputs and are off
+  the cell list.
+
+Test
+----
+
+- Full scan with eight chains. Each chain holds flops of one clock domain only
+  (seven on ``core_clk`` and one on ``axi_clk``), so no lockup latch is needed.
+- In the ``shift`` mode ``scan_en`` and ``test_mode`` are high.
+- Clock gates are sdlclkp cells behind a wrapper, with ``scan_en`` on the test
+  enable, so they pass the clock during shift.
+- The synchronizer flops are outside the chains. ``test_mode`` bypasses them so
+  that the core reset is driven from ``rst_n``.
+- The SRAMs are outside the chains, and the read capture registers are in them.
+- Flops are replaced by scan flops after the floorplan and stitched by location
+  after the first global placement. Chain lengths come from that run.
+
+Cell list
+---------
+
+A project script builds the approved list from the installed sky130_fd_sc_hd
+Liberty at build time and writes the don't-use lists for synthesis and the
+layout. It removes:
+
+- every cell with five or more signal inputs, sequential cells included
+- the 4-input muxes
+- drive strengths below 1 and the low-power variants
+- the dlymetal6s and clkdlybuf4s delay families (dlygate4sd stays)
+- on clock nets, all cells but clkbuf and clkinv of drive 2, 4 and 8 and
+  sdlclkp
+
+Tap, fill and decap cells stay. The same script audits the synthesized, placed
+and routed netlists and fails on any instance outside the list.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a 3:2 rectangle sized for 45% utilization at the floorplan,
+counting cells, taps and macros.
+
+===========  =============================================  ==========
+Item         Basis                                          Area (um2)
+===========  =============================================  ==========
+Cells        38,000 at 11.8 um2                             448,400
+Taps         one tapvpwrvgnd_1 (1.25 um2) per 28 um of row  48,800
+SRAMs        8 at 479.78 x 397.5 um                         1,525,700
+Total                                                       2,022,900
+Core at 45%                                                 4,495,300
+===========  =============================================  ==========
+
+- The average cell area assumes about a quarter of the cells are scan flops
+  (sdfxtp_1, 26.3 um2) and the rest are gates and buffers of about 7 um2.
+- Taps are a 14 um checkerboard over the core less the SRAMs.
+- The core is inset 10 um from the die on each side, for pin access and the
+  ends of the power straps. At 3:2 this gives a die of 2,622 x 1,748 um.
+- We round the die up to 2,640 x 1,760 um, keeping 3:2 with a height that is a
+  multiple of 20 um. The core, snapped to the site and row grid, is 2,619.7 x
+  1,738.1 um (639 rows), and the utilization at the estimate is 44.4%.
+
+The outline is the plan's estimate. The first synthesis's cell area, port
+buffers included, replaces the cell row, and the outline is recomputed the same
+way. At the unit estimate for depth 4 (43,850 cells and the port buffers) the
+utilization of this outline would be about 47%.
+
+SRAM field
+~~~~~~~~~~
+
+An SRAM has its stream pins on the horizontal edges (writes on the south edge
+in R0, reads on the north, and ``addr1[4:7]`` on the write edge) and 13 address
+and select pins on the vertical edges. Metal 1 to 4 are blocked over it, so
+each SRAM needs routing room on all four sides.
+
+- On the west side RMB0, RMB3 and RMB2 are pairs side by side in three rows,
+  top to bottom, with 40 um between the SRAMs of a pair. That gap carries
+  only control pins and is kept free of cells.
+- On the east side RMB1 is a column of two SRAMs beside the top two rows, with
+  their write edges facing each other.
+- The pairs and the column are flush with the west and east core edges, so no
+  short row without a tap is left beside them.
+- The rows are at least 60 um apart and take 3 x 397.5 + 2 x 60 = 1,312.5 um
+  of height. Each row's top edge is placed 1 um above a multiple of the
+  6.9 um routing grid, to match the router's track pattern at the macro edges.
+- Read edges face the north band (top row, R0 and MY) and the south band
+  (bottom row, MX). The middle row (MX) reads down into the gap below it,
+  toward its segment in the lower channel. The gaps between rows are soft
+  keep-outs, so their tracks stay free for the stream pins.
+
+North-south channel
+~~~~~~~~~~~~~~~~~~~
+
+The crossbar needs about 1,400 wires across any horizontal cut of the
+channel: 536 north inputs going down, 536 south inputs going up, and the ring,
+decisions and credits.
+
+- Vertical tracks are met2 (0.46 um pitch, 2.17 a um) and met4 (0.92 um, 1.09
+  a um). The met4 power straps (1.6 um every 55.2 um) take about three met4
+  tracks in every 60, which leaves 1.03 a um. Together that is 3.2 tracks a
+  um.
+- We allow the through wires 45% of those tracks. The rest goes to the local
+  wiring of the segments, arbiters and trackers placed in the channel, detours
+  and congestion margin.
+- The width needed is 1,400 / (3.2 x 0.45) = 970 um, so the channel must stay
+  about 1,000 um wide at every height.
+- The channel is 2,619.7 − (2 x 479.78 + 40) − 479.78 = 1,140 um between the
+  west pairs and the east column, a margin of about 170 um.
+- Four SRAMs across one row would leave about 620 um, so no horizontal cut may
+  meet more than three SRAMs.
+
+The channel holds the four segments (0 and 1 at its top, 2 and 3 at its bottom),
+the trackers and the arbiters, placed A0 top west, A1 top east, A3 bottom east
+and A2 bottom west. The ring order follows from these places, with each hop
+along one side of the channel.
+
+Bands and pins
+~~~~~~~~~~~~~~
+
+The bands above and below the SRAM rows are (1,738.1 − 1,312.5) / 2 = 213 um
+high before the rows are snapped to the routing grid. Each band must stay at
+least 200 um for the west-edge pins below, and the floorplan script checks
+this after snapping.
+
+- The north band holds the port registers of phys 0 to 7, with the AXI slave,
+  the register file and RMB0's capture registers at its west end.
+- The south band holds phys 8 to 15 likewise, with the second pass-through
+  stage at its west end.
+- The first pass-through stage sits beside the ``pt_in`` pins. The bus crosses
+  the crossbar's vertical wires in the lower channel on the horizontal layers.
+
+Pins use met2 and met4 on the north and south edges and met3 on the west and
+east edges. A slot is two tracks wide unless noted.
+
+=====  ==================================================  =====  ========  =====================  ====
+Edge   Ports                                               Pins   Span      Slots                  Use
+=====  ==================================================  =====  ========  =====================  ====
+North  phys 0 to 7, clocks and test controls, scan inputs  2,075  1,609 um  1,749 met2 + 874 met4  79%
+South  phys 8 to 15, scan outputs                          2,071  1,609 um  1,749 met2 + 874 met4  79%
+West   ``s_axi_*``, AXI scan chain                         110    200 um    147 met3               75%
+West   ``pt_out_*``                                        161    200 um    294 met3 (one track)   55%
+East   ``pt_in_*``                                         161    219 um    161 met3               100%
+=====  ==================================================  =====  ========  =====================  ====
+
+- A phy has 258 pins. The phy pins span the channel and the east column
+  (1,620 um) less a 5.5 um halo at each end. ``clk``, ``rst_n``, ``scan_en``
+  and ``test_mode`` enter at the middle of the north edge, between phys 3 and
+  4, so that their trees start at the center of the channel.
+- The seven core chains run from ``scan_in`` pins on the north edge to
+  ``scan_out`` pins on the south edge. The AXI chain stays with the register
+  slave on the west edge.
+- The west figures take each band at its 200 um minimum. Two-track met3 slots
+  there are fewer than the 161 ``pt_out`` pins, so those use one-track
+  spacing.
+- ``pt_in`` sits at the south end of the east edge, level with ``pt_out``, so
+  the bus runs straight along the south of the die. Its span is sized for
+  two-track spacing.
+
+Power
+~~~~~
+
+- The grid has met4 straps (1.6 um every 55.2 um) and met5 straps (3.2 um
+  every 54.4 um) across the core. They stay only where the IR check and the
+  congestion map agree.
+- The met5 straps reach the SRAMs' met4 ring pins, which join vccd1 and vssd1
+  to VPWR and VGND.
+- The block's power pins are on met5. Signals stay on met1 to met4.
+- Static IR drop is checked at the typical corner (tt_025C_1v80), so the 3% per
+  rail is 54 mV of 1.80 V on VPWR and on VGND. Each SRAM is taken at 5 mW.
+
+Verification
+------------
+
+The specification and a transaction-level reference model in SystemVerilog come
+before the RTL. The self-checking testbench is written from the specification
+by an author other than the RTL's and compares the ports against the model.
+Its runs take under 40 s together.
+
+===================  ==========================================================================
+Run                  Checks
+===================  ==========================================================================
+``test=workload``    all sixteen ports streaming, ``FIGURE pairs_per_cycle``, activity for power
+``test=latency``     uncontended OPENs over every source, destination group and ring phase,
+                     ``FIGURE open_cycles``
+``test=contention``  all sixteen phys requesting at once, key order, equal wait times across a
+                     tick, saturated wait time, token group kept, OPEN captured 0 to 3 cycles
+                     after its phy is accepted as a destination
+``test=pathway``     blocked by an arbitrating phy, mutual OPENs, timeout and recovery, full
+                     tracker
+``test=ratematch``   mixed rates with interleaved primitives and short frames, compared dword
+                     for dword, two homes claiming one buffer on one edge
+``test=registers``   register map, counters, clears against counts, enables
+``test=core_reset``  core reset alone in mid-traffic, an OPEN and an AXI access in the first
+                     cycle after
+``test=axi_reset``   register interface reset alone in mid-traffic, an access in the first
+                     cycle after
+``test=random``      seeded random traffic against the model
+===================  ==========================================================================
+
+``make model`` runs two Murphi models, outside CI, at the smallest size at which
+requests collide:
+
+- The connection protocol model (OPEN, status, connection, close, pathway
+  recovery), in which an unexpected message is an error. It checks that no phy
+  is granted twice, each OPEN is answered once and nothing deadlocks.
+- The ring and grant pipeline model, cycle by cycle, with the real phases, the
+  ingress register, the tokens, group bests and trackers, and only the broadcast
+  bypass above.
+
+The models leave out stream data, credits and counter values. Each
+counterexample they find becomes a bench case.
+
+The project's own scripts cover the scan shift through every chain, a
+four-state reset simulation, the cell-list audit, hold buffer area (under 8% of
+cell area), utilization, pin sides, keep-outs, macro orientation, chains and
+routing layers.
