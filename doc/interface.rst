@@ -220,8 +220,9 @@ Closing
 
 A connection ends when both of its phys have pulsed ``phy_close``, in either
 order or in the same cycle. Pairs and credits that a phy sends up to and
-including the cycle of the second close are still forwarded; later ones are
-dropped. A phy that has closed may pulse ``phy_close`` again; the extra pulses,
+including the cycle of the second close are still forwarded on a direct path;
+later ones are dropped. On a rate-matched direction the buffer's content is
+discarded when the connection ends (see `Rate matching`_). A phy that has closed may pulse ``phy_close`` again; the extra pulses,
 and closes from a phy with no connection, are ignored. Both phys are idle from
 the cycle after the second close.
 
@@ -255,15 +256,26 @@ answered RETRY. When two requests decided in one round need the same buffer,
 the one decided for the lower-numbered destination group takes it and the
 other is answered RETRY.
 
-The buffer holds up to 256 pairs. It drops every pair whose two dwords are
-both deletable primitives and keeps every other pair whole, K flags included,
-in order. A dword is a deletable primitive when its K flag is set, its byte 0
-(bits 7:0) is BCh (K28.5), and its byte 1 is 4Ah, 07h, 61h or 7Bh (ALIGN 0 to
-3) or 7Fh (NOTIFY). The buffer grants the faster phy receive credits, so that
-the pairs outstanding on credits never exceed its free space, and sends to the
-slower phy one pair per transmit credit that the slower phy grants. The order
-and timing of credit pulses is otherwise free. The buffer is emptied when the
-connection ends.
+The buffer passes on the faster phy's dwords in order with every deletable
+primitive removed. A dword is a deletable primitive when its K flag is set, its
+byte 0 (bits 7:0) is BCh (K28.5), and its byte 1 is 4Ah, 07h, 61h or 7Bh (ALIGN
+0 to 3) or 7Fh (NOTIFY). The other dwords are kept, K flags included.
+
+- The slower phy receives the kept dwords in order, two to a pair, so the
+  pairing may differ from the faster phy's. When one kept dword has waited four
+  cycles with no other kept dword behind it, it is sent with ALIGN(0) (K set,
+  7B4A4ABCh) as dword 1 of its pair.
+- The buffer holds up to 512 kept data dwords (K clear) and up to 16 entries
+  of other content, each entry either one kept primitive or one run of data
+  dwords.
+- The buffer grants the faster phy receive credits so that every pair on
+  credit fits whatever it holds: each credit granted and not yet used counts
+  as two data dwords and two entries against the free space.
+- It sends the slower phy one pair for each transmit credit that the slower
+  phy grants. The order and timing of credit pulses is otherwise free.
+- Pairs still in the buffer when the connection ends are discarded, with the
+  credits that the buffer holds. Nothing from an ended connection reaches
+  either phy.
 
 Streams and credits
 -------------------
