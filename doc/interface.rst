@@ -145,8 +145,9 @@ destination set less *s*, less every phy whose enable bit is clear, and less
 every phy whose link rate code is below the connection rate. The request is
 answered REJECT, without arbitration, when the connection rate is 3 or above the
 source's own link rate, or when the eligible set is empty. It is answered RETRY
-without arbitration when *s* is in a connection. Such answers come within 12
-cycles.
+without arbitration when *s* is in a connection, whatever the request holds,
+and also when it is raised in the cycle of *s*'s second close. Such answers
+come two cycles after the OPEN.
 
 Otherwise the request arbitrates. It bids for exactly one destination group,
 chosen in the cycle after capture and kept until it is answered: the
@@ -171,7 +172,10 @@ decision round is then taken on one of the group's phys in its eligible set:
   the group's tracker is full it is answered RETRY.
 - Otherwise (every such phy is in a connection) it is answered RETRY.
 
-A loser stays outstanding and bids again in the next round.
+A loser stays outstanding and bids again in a later round, at the latest the
+second one after. The eligible set is formed again for every round, and a
+request whose set has become empty (its destinations disabled) is answered
+RETRY. The destination group chosen at capture is kept.
 
 Decision rounds
 ~~~~~~~~~~~~~~~
@@ -211,7 +215,7 @@ Destination acceptance and the phy's own OPEN
 An idle phy *d* may raise an OPEN at the same time as another phy's OPEN is
 accepted on it. If ``phy_conn_valid[d]`` pulses while *d* has an OPEN
 outstanding, that OPEN is answered RETRY, in the same cycle as
-``phy_conn_valid[d]`` or within the four cycles after it. An OPEN raised after
+``phy_conn_valid[d]`` or within the two cycles after it. An OPEN raised after
 ``phy_conn_valid[d]`` while *d* is connected is answered RETRY at ingress. A phy
 is never destination of one connection and source of another.
 
@@ -239,7 +243,7 @@ When the timer reaches ``PP_TIMEOUT`` microseconds, the entry ends in pathway
 recovery. The blocked request and the blocker's request are compared by
 ``{pathway blocked count, SAS address}``, the larger winning and equal values
 going to the lower phy number. If the blocked request loses, it is answered
-PATHWAY_BLOCKED. If it wins, the entry is released and it bids again. So two
+PATHWAY_BLOCKED. If it wins, the entry stays and its timer starts again. So two
 phys that open each other both get entries, and the one of lower priority is
 answered PATHWAY_BLOCKED while the other goes on.
 
