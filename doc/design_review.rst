@@ -54,8 +54,9 @@ describes the result.
      - high
      - An ordered queue in flops keeps the stream order, only deletable
        primitives are dropped, and source credits follow the smaller free
-       space. In the design the kept pairs stay whole in the SRAMs and the
-       queue holds K-flag runs (Plan, Rate matching).
+       space. In the design deletable primitives are dropped dword by dword,
+       the SRAMs hold data dwords only, and the queue holds kept primitives
+       and data runs (Plan, Rate matching).
      - ``test=ratematch``
    * - DR-5
      - In a core reset alone the AXI slave can accept a write just after the
@@ -126,3 +127,79 @@ Also noted and taken into the plan:
   fit the cycle (first synthesis record in runs/).
 - The SRAM read capture is a rising-edge register, because no negative-edge
   scan flop survives the cell list (first synthesis record in runs/).
+
+Rate-match buffer
+-----------------
+
+A later review of the rate-match buffer, in the form that kept pairs whole in
+the SRAMs and their K flags as runs, found the faults below. Plan, Rate
+matching describes the design that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RM-1
+     - A 6 Gb/s phy on a 3 Gb/s connection sends {data, ALIGN} pairs. A rule
+       that drops only pairs whose two dwords are deletable drops none of
+       them, so the buffer fills and the slower phy gets half its rate.
+     - high
+     - Deletable primitives are dropped dword by dword, and the drain pairs
+       the kept dwords again.
+     - ``test=ratematch``
+   * - RM-2
+     - The SRAMs held the primitive dwords of kept pairs, while the block's
+       requirements allow them data dwords only.
+     - medium
+     - Kept primitives are queue entries, and the SRAMs hold data dwords
+       only.
+     - ``test=ratematch``
+   * - RM-3
+     - Pairs whose K patterns alternate each start a new run, so the 16-entry
+       run queue is full after 16 pairs while the SRAMs are nearly empty.
+     - medium
+     - Deletable primitives no longer make entries. A stream with a kept
+       primitive in every dword still takes an entry a dword, so the buffer
+       holds at most 16 of them, as Interface, Rate matching states.
+     - ``test=ratematch``
+   * - RM-4
+     - When the newest run is also the head that the drain is emptying, the
+       writer and the drain must change its one length count in the same
+       cycle.
+     - low
+     - A run holds its end pointer. The writer moves the end and the drain
+       compares it with its read pointer.
+     - ``test=ratematch`` (single-pair runs)
+   * - RM-5
+     - A pair between the faster phy's pins and the buffer write was not
+       counted by the credit rule, so a credit could be granted for room that
+       pair was about to take.
+     - low
+     - A credit is counted until its pair is in the buffer's input register.
+     - ``test=ratematch`` (fill case)
+   * - RM-6
+     - Interface, Closing and Interface, Rate matching disagreed on the pairs
+       still in the buffer at the second close.
+     - medium
+     - Interface now gives one rule in both sections. The buffer's content is
+       discarded when the connection ends.
+     - ``test=ratematch`` (close orders)
+   * - RM-7
+     - Read data leaves the macro after the falling edge and has half a cycle
+       to reach its capture register. The capture flops of the middle SRAM
+       row may be placed away from the read pins.
+     - medium
+     - Open. The path is judged in placed and sign-off timing.
+     - timing check at the ss corner
+   * - RM-8
+     - The buffer write ran from a source's input register, up to 3 mm away,
+       to the SRAM pins in one cycle.
+     - medium
+     - A register at the buffer input, beside the SRAMs, takes the pair one
+       cycle later.
+     - placed timing

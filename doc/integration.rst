@@ -58,10 +58,21 @@ the link layer must grant at least
 credits. With two link layers of one design (*L*\ :sub:`s` = *L*\ :sub:`d` =
 *L*), *C* = 4 + 2\ *L* covers every rate.
 
-On a connection through a rate-match buffer the faster phy takes its credits
-from the buffer, and the slower phy's loop is 5 cycles inside the block plus
-its own latency (Plan, Rate matching). At half the rate or less that needs
-fewer credits than the direct path, so credits sized as above also cover it.
+A connection through a rate-match buffer has two loops of its own (Plan, Rate
+matching).
+
+- The faster phy takes its receive credits from the buffer, which keeps at
+  most 7 outstanding while a data run is open. For the slower phy to get its
+  full rate, the faster phy's link layer must send a pair within 3 cycles of
+  each receive credit (*L*\ :sub:`s` ≤ 3). At *L*\ :sub:`s` = 4 a 3 Gb/s
+  slower phy gets 0.875 data dwords a cycle instead of 0.94.
+- A transmit credit from the slower phy gives a pair at its pins 5 cycles
+  later when the buffer holds the dwords, so its loop is 5 + *L*\ :sub:`d`
+  cycles. At half the rate or less that needs fewer credits than the direct
+  path, so credits sized as above also cover it.
+- The buffer keeps at most 63 unused transmit credits of the slower phy and
+  drops any beyond. The slower phy's link layer must not have more than 63
+  credits outstanding toward it.
 
 Pin placement
 -------------

@@ -30,21 +30,23 @@ Port egress              16     output registers, status, connection indication,
 Crossbar segment         4      four 67-bit outputs with a 17:1 select, buffer-write select     16,800
 Group arbiter            4      group best, ring hop, decisions, phy state, broadcast           9,400
 Partial-pathway tracker  4      ``TRACKER_DEPTH`` entries                                       2,600 at depth 8
-Rate-match buffer        4      two SRAM wrappers, pointers, read capture, K-flag queue         5,600
+Rate-match buffer        4      two SRAM wrappers, input register, entry queue, drain, credits  9,560 trial
 Register slave           1      AXI4-Lite slave, register file and per-phy counters             4,500
 Pass-through             1      two 161-bit register stages without reset                       350
 Clocking                 1      reset synchronizer, sequencer, clock gates                      200
-Total                                                                                           45,150
+Total                                                                                           49,110
 =======================  =====  ==============================================================  ================
 
-The cell figures are the plan's estimate until the first synthesis counts them.
-The flow also adds about 4,550 buffers at the ports when the floorplan is made.
+The rate-match figure is four buffers of about 2,390 cells each, from a trial
+synthesis of the buffer alone. The other figures are the plan's estimate until
+the first synthesis counts them. The flow also adds about 4,550 buffers at the
+ports when the floorplan is made.
 
 ``TRACKER_DEPTH`` defaults to 8 in the RTL and may be set from 4 to 16. Each step
 of depth costs about 325 cells across the four trackers. After the first
 synthesis we set the depth that brings the count nearest 38,000 and correct the
 planned size in these documents to the measured count. At the estimate above
-the depth is 4 (about 43,850 cells). No function is padded or cut to reach the
+the depth is 4 (about 47,810 cells). No function is padded or cut to reach the
 figure, and all units are built at full size from the first synthesis.
 
 Data path and credits
@@ -76,56 +78,118 @@ Rate matching
 A connection between phys of different link rates sends its fast-to-slow
 direction through the rate-match buffer of the slower phy's group (RMB0 to RMB3
 for groups 0 to 3). The other direction is switched directly. A buffer serves
-one connection at a time. It is claimed when the OPEN is decided and emptied
-when the connection ends.
+one connection at a time. It is claimed when the OPEN is decided, and when the
+connection ends it is emptied and the credits it holds are discarded.
 
 Storage
 ~~~~~~~
 
-- The two macros of a buffer share one address. One holds dword 0 and the other
-  dword 1 of each kept pair, so a buffer holds 256 pairs. The SRAMs hold no K
-  flags.
-- A queue in flops holds the K-flag pattern of the kept pairs as runs. An entry
-  is the 2-bit pattern {K1, K0} and the length of a run of consecutive kept
-  pairs with that pattern (1 to 256, held as length minus one in 8 bits). The
-  queue has 16 entries.
-- The drain reads the SRAMs in order and takes the K flags from the head entry,
-  so the kept stream is replayed exactly.
-- A pair is dropped only when both its dwords are deletable primitives
-  (Interface, Rate matching). A pair with one deletable primitive is kept whole.
+- Each dword of an incoming pair is classified on its own. Deletable
+  primitives (Interface, Rate matching) are dropped, whatever the other dword
+  of the pair holds.
+- Data dwords (K clear) go to the two SRAMs, which form one FIFO of 512
+  dwords. Data dword *i* is written to macro *i* mod 2 at address *i*/2, and
+  each macro has its own address. The SRAMs hold data dwords only.
+- Kept primitives and runs of data dwords are entries of a 16-entry queue in
+  flops. An entry has 33 bits: a kind bit and either the primitive dword or
+  the data pointer just past the run's last dword.
+- Data dwords extend the newest run while it is open. Since a run holds its
+  end pointer rather than a length, the writer can extend the run that the
+  drain is emptying.
+- The queue is built as two banks of eight, with successive entries in
+  alternate banks. Each bank then has one write bus, and the head entry and
+  the one after it are read side by side.
 
-We chose this over a queue of data-run lengths and single primitive dwords (the
-form reviewed as DR-4 in Design review). That form splits a pair made of one
-primitive and one data dword between the queue and the SRAMs. The drain would
-then re-pair dwords across entries, and an SRAM word would no longer hold one
-output pair. Keeping each kept pair whole keeps the pairing. The cost is that
-a deletable primitive sharing a pair with another dword is passed on rather
-than dropped, which the protocol allows.
+A stream with a kept primitive in every dword takes one entry a dword, so the
+buffer holds at most 16 of them. Interface, Rate matching states this limit.
 
-Credits and timing
-~~~~~~~~~~~~~~~~~~
+We first kept each pair whole and dropped a pair only when both of its dwords
+were deletable. A 6 Gb/s phy on a 3 Gb/s connection sends {data, ALIGN} pairs,
+none of which that rule drops, and the slower phy got half its rate (Design
+review, RM-1).
 
-- The faster phy gets its receive credits from the buffer. A credit is granted
-  only while the credits outstanding are fewer than the smaller of the free
-  SRAM words and the free queue entries. Each credit is counted against one
-  queue entry because any pair may start a new run.
-- The drain sends one pair to the slower phy for each transmit credit that phy
-  grants.
-- The buffer-write select in the segment picks the source's pair, K flags and
-  valid. The pair is written through port 0 at the edge after its input
-  register.
-- The drain reads through port 1 while it holds an unused credit and the
-  buffer holds a pair. A credit captured at edge *c* is counted at *c*\ +1, the
-  macro takes the read address at *c*\ +2, the read data is captured at
-  *c*\ +3 and the output register takes the pair at *c*\ +4. The pair is at
-  the pins in cycle *c*\ +5.
-- The macro drives read data after the falling edge. It is captured by a
-  rising-edge register at the macro's read pins, because no negative-edge scan
-  flop is on the cell list. The data then has half a cycle to reach that
-  register. The macros have typical-only timing models, so the figures on this
-  path are estimates.
-- The drain reads only words written at an earlier edge, because a read of the
-  word being written on the other port is not defined by the macro.
+Drain
+~~~~~
+
+- The drain rebuilds the kept stream from the head entry, the entry after it
+  and the data FIFO. It sends the stream two dwords to a pair, one pair for
+  each transmit credit of the slower phy, so the pairing may differ from the
+  faster phy's.
+- A kept dword that is alone in the buffer waits for a second one. After four
+  cycles it is sent with ALIGN(0) (7B4A4ABCh, K set) as dword 1.
+- Transmit credits that the drain cannot use yet are counted up to 63, and
+  further ones are dropped (Integration notes, Credits).
+- The drain reads only SRAM words written at an earlier edge, because a read of
+  the word being written on the other port is not defined by the macro.
+
+Credits
+~~~~~~~
+
+The buffer grants the faster phy its receive credits from two room counts:
+
+- data room, 512 less the data dwords held less twice the credits outstanding
+- entry room, 16 less the entries held less twice the credits outstanding
+
+A credit is granted in a cycle in which both are at least 2. It stays
+outstanding until its pair is in the buffer's input register, and the pair
+then gives back the room it did not use. A pair stores at most two data dwords
+and two entries, so every pair on credit fits.
+
+At most 8 credits are outstanding, and 7 while a run is open, because the open
+run holds an entry. A credit granted in cycle *t* is at the faster phy's pins
+in cycle *t*\ +1. If the link layer sends its pair *L* cycles later, counted at
+the pins, the pair is in the buffer's input register in cycle *t*\ +3+\ *L*
+and its room can be granted again in cycle *t*\ +4+\ *L*. The faster phy therefore sends
+at most 7 / (4 + *L*) pairs a cycle while a run is open. A 6 Gb/s phy on a
+3 Gb/s connection puts one data dword in each pair, and the slower phy needs
+0.94 of them a cycle. It gets that rate for *L* up to 3 and 0.875 at *L* = 4.
+
+The first credit reaches the faster phy's pins two cycles after the connection
+is set up in the datapath.
+
+Timing
+~~~~~~
+
+A pair at the faster phy's pins in cycle *p* is written as follows.
+
+=======  =====================================================================
+Cycle    Step
+=======  =====================================================================
+*p*      pair at the faster phy's pins
+*p*\ +1  datapath input register, through the segment's buffer-write select
+*p*\ +2  buffer input register, dwords classified, SRAMs and queue written at
+         the end of the cycle
+=======  =====================================================================
+
+The buffer has its own input register beside the SRAMs, because the path from
+a far input register to the SRAM write pins is up to 3 mm long (Design review,
+RM-8).
+
+A transmit credit of the slower phy at its pins in cycle *c* gives a pair as
+follows.
+
+=======  =====================================================================
+Cycle    Step
+=======  =====================================================================
+*c*      credit at the slower phy's pins
+*c*\ +1  datapath input register
+*c*\ +2  credit counted, pair chosen, SRAM read addresses taken at the end of
+         the cycle
+*c*\ +3  primitives and pad in the issue register, SRAM read data captured at
+         the end of the cycle
+*c*\ +4  pair assembled in the drain's output register, through the segment
+         select
+*c*\ +5  pair at the slower phy's pins
+=======  =====================================================================
+
+A pair can be chosen in the cycle after it is written, so the shortest path
+from the faster phy's pins to the slower phy's is 6 cycles.
+
+The macro drives read data after the falling edge. It is captured by a
+rising-edge register at the macro's read pins, because no negative-edge scan
+flop is on the cell list, and the data has half a cycle to reach it. The macros
+have typical-only timing models, so the figures on this path are estimates
+(Design review, RM-7).
 
 Arbitration pipeline
 --------------------
@@ -330,8 +394,8 @@ Core at 45%                                                 4,495,300
 
 The outline is the plan's estimate. The first synthesis's cell area, port
 buffers included, replaces the cell row, and the outline is recomputed the same
-way. At the unit estimate for depth 4 (43,850 cells and the port buffers) the
-utilization of this outline would be about 47%.
+way. At the unit estimate for depth 4 (47,810 cells and the port buffers) the
+utilization of this outline would be about 48%.
 
 SRAM field
 ~~~~~~~~~~
