@@ -1,0 +1,75 @@
+GATESYN := gatesyn
+LAYPNR := /usr/local/bin/laypnr
+EQCHECK := eqcheck
+
+# SYNTHESIS
+
+SYNTH_THREADS := 4
+
+define run_synthesis
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_DIR=$(SYNTH_DIR) \
+	SYNTH_TOP=$(TOP) \
+	SYNTH_SOURCES="$(abspath $(RTL_SOURCES))" \
+	SYNTH_PARAMETERS="$(if $(TRACKER_DEPTH),TRACKER_DEPTH $(TRACKER_DEPTH))" \
+	SYNTH_SLOW_LIB=$(SLOW_LIB) \
+	SYNTH_MACRO_LIB=$(SRAM_LIB) \
+	SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_CELL_LEF=$(CELL_LEF) \
+	SYNTH_MACRO_LEF=$(SRAM_LEF) \
+	SYNTH_SDC=$(abspath $(FUNC_SDC)) \
+	SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	CELL_LIST_DONT_USE=$(CELL_DIR)/dont_use.txt \
+	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-04[01]" $(SYNTH_DIR)/synth.log || true
+endef
+
+# Reference of the RTL for the equivalence check, without the scan outputs that the layout rewires
+define write_reference
+	mkdir -p $(dir $(1))
+	$(GATESYN) ref --top $(TOP) $(if $(TRACKER_DEPTH),-G TRACKER_DEPTH=$(TRACKER_DEPTH)) \
+	  --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
+	  --findings $(1).found -o $(1) $(abspath $(RTL_SOURCES)) > $(1).log 2>&1 \
+	  || { tail -20 $(1).log; exit 1; }
+endef
+
+# LAYOUT
+
+# The flow's own make, with the router in place of OpenROAD
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	PROJECT_DIR=$(CURDIR) \
+	WORK_HOME=$(FLOW_WORK) \
+	OPENROAD_EXE=$(LAYPNR)
+
+# The router's run record fails a saved stage on a constraint that matches nothing, an unconstrained
+# endpoint, an unclocked register, an illegal macro, a supply pin off the grid or a broken supply net.
+# STA-9790 is let pass because the kit's SRAM view holds an attribute that the reader skips.
+define check_stage
+	mkdir -p $(dir $(3))
+	CHECK_LIBS="$(SLOW_LIB) $(SRAM_LIB)" CHECK_DB=$(1) CHECK_SDC=$(abspath $(FUNC_SDC)) \
+	CHECK_MACRO_COUNT=$(MACRO_COUNT) CHECK_RUN="$(2)" \
+	$(LAYPNR) --no-guess --allow STA-9790 --run-record $(3).json -exit tools/flow_check.tcl > $(3).log 2>&1 \
+	  || { grep -h "^Check\|^macros:\|^supplies:\|ERROR" $(3).log; exit 1; }
+	tail -1 $(3).log
+endef
+
+# EQUIVALENCE
+
+EQCHECK_WALL_S := 3600
+
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
+# folder with its inputs one level below.
+define run_equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	tclsh tools/eqcheck_job.tcl \
+	  -reference $(2) -netlist $(3) -hints $(4) -top $(TOP) \
+	  -libs "$(SLOW_LIB) $(SRAM_LIB)" -clocks "clk s_axi_aclk" -wall $(EQCHECK_WALL_S) \
+	  -out $(realpath $(dir $(1)))/$(notdir $(1))
+	cd $(realpath $(dir $(1)))/$(notdir $(1)); status=0; \
+	  $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
+	  tail -5 eqcheck.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+endef
