@@ -1,0 +1,156 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := sas_ecm
+RTL_SOURCES ?= $(sort $(wildcard rtl/*.v))
+TRACKER_DEPTH ?=
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+BUILD := $(CURDIR)/build
+CELL_DIR := $(BUILD)/cells
+VIEW_DIR := $(BUILD)/views
+SYNTH_DIR := $(BUILD)/synth
+FLOW_WORK := $(BUILD)/flow
+STAMP_DIR := $(BUILD)/stamps
+RESULTS := $(FLOW_WORK)/results/sky130hd/$(TOP)/base
+
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIB := $(VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF := $(VIEW_DIR)/$(SRAM).lef
+MACRO_COUNT := 8
+
+FUNC_SDC := constraints/func.sdc
+SIGNOFF_SDC_DIR := /opt/signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+BENCH_CHECKS ?= lock,design,bench
+
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+PLACED := $(RESULTS)/3_3_place_gp.odb
+PLACED_DEF := $(PLACED).def
+PLACED_NETLIST := $(PLACED).v
+FLOW_SETTINGS = flow/config.mk flow/floorplan.mk $(sort $(wildcard flow/*.tcl)) $(FUNC_SDC) \
+	$(CELL_DIR)/dont_use.mk $(CELL_DIR)/dont_use.tcl $(SRAM_LIB) $(SRAM_LEF)
+
+include tools/tools.mk
+
+.PHONY: all ci cells views synth do-synth floorplan do-floorplan place do-place audit audit-test \
+	floorplan-check floorplan-check-test equivalence early bench clean
+
+all: place
+
+ci: audit-test floorplan-check-test bench synth place audit floorplan-check early equivalence
+
+# STAGES
+
+# A stage runs again only when the content of its inputs or its settings differ from those of its last run
+define staged
+	@mkdir -p $(STAMP_DIR)
+	@key=$$( { echo '$(strip $(3))'; sha256sum $(2); } | sha256sum | cut -d' ' -f1 ); \
+	if [ -e $(4) ] && [ "$$(cat $(STAMP_DIR)/$(1) 2>/dev/null)" = "$$key" ]; then \
+	  echo "$(1): inputs unchanged since the last run"; \
+	else \
+	  rm -f $(STAMP_DIR)/$(1); \
+	  $(MAKE) --no-print-directory do-$(1); \
+	  echo $$key > $(STAMP_DIR)/$(1); \
+	fi
+endef
+
+# CELL LIST
+
+cells: $(CELL_DIR)/approved.txt
+
+$(CELL_DIR)/approved.txt $(CELL_DIR)/dont_use.txt $(CELL_DIR)/dont_use.mk $(CELL_DIR)/dont_use.tcl &: scripts/cell_list.tcl
+	tclsh scripts/cell_list.tcl build $(CELL_DIR)
+
+audit: synth place
+	tclsh scripts/cell_list.tcl audit $(SYNTH_NETLIST) $(PLACED_DEF) $(wildcard $(RESULTS)/6_final.def)
+
+# The case holds a 4-input mux, a 5-input gate and a data gate on the clock, each of which must be named
+audit-test: cells
+	tclsh scripts/cell_list.tcl audit -clocks clk tests/cases/banned_cells.v | tee $(BUILD)/audit_test.log \
+	  && { echo "audit passed a netlist with barred cells"; exit 1; } || true
+	grep -q "u_select sky130_fd_sc_hd__mux4_1 is outside the approved list" $(BUILD)/audit_test.log
+	grep -q "u_wide sky130_fd_sc_hd__a2111o_1 is outside the approved list" $(BUILD)/audit_test.log
+	grep -q "u_clock_and sky130_fd_sc_hd__and2_1 is on clock net" $(BUILD)/audit_test.log
+	grep -q "u_clock_buffer sky130_fd_sc_hd__clkbuf_16 is outside" $(BUILD)/audit_test.log
+
+# SRAM VIEWS
+
+views: $(SRAM_LIB) $(SRAM_LEF)
+
+# The timing view's 0.04 ns slew limit on address and mask pins is met by no cell and stops repair,
+# so the flow reads a copy without it and the constraints set the limit.
+$(SRAM_LIB): $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	! grep -q "max_transition *: *0\.04" $@
+
+# The abstract has no antenna figures, so each input gets a gate area for the router's repair to see.
+$(SRAM_LEF): $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
+	mkdir -p $(@D)
+	sed -e 's/^VERSION 5\.4 ;/VERSION 5.7 ;/' -e '/^NAMESCASESENSITIVE/d' \
+	  -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+	test $$(grep -c "ANTENNAGATEAREA" $@) -eq $$(grep -c "DIRECTION INPUT" $<)
+
+# SYNTHESIS
+
+SYNTH_INPUTS = $(RTL_SOURCES) tools/synth.tcl $(FUNC_SDC) $(CELL_DIR)/dont_use.txt $(SRAM_LIB) $(SRAM_LEF)
+
+synth: cells views
+	$(call staged,synth,$(SYNTH_INPUTS),$(RTL_SOURCES) TRACKER_DEPTH=$(TRACKER_DEPTH),$(SYNTH_NETLIST))
+	tclsh scripts/cell_list.tcl audit $(SYNTH_NETLIST)
+	cat $(SYNTH_DIR)/results.txt
+
+do-synth:
+	$(run_synthesis)
+
+# LAYOUT
+
+floorplan: synth
+	$(call staged,floorplan,$(SYNTH_NETLIST) $(FLOW_SETTINGS),,$(RESULTS)/2_floorplan.odb)
+
+do-floorplan:
+	$(FLOW_MAKE) do-yosys do-1_synth do-floorplan
+
+place: floorplan
+	$(call staged,place,$(RESULTS)/2_floorplan.odb $(FLOW_SETTINGS),,$(PLACED_DEF))
+	$(call check_stage,$(RESULTS)/2_floorplan.odb,power_grid,$(BUILD)/checks/floorplan)
+	$(call check_stage,$(PLACED),clocked timed,$(BUILD)/checks/place)
+
+do-place:
+	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(FLOW_MAKE) $(notdir $(PLACED_DEF))
+
+# CHECKS
+
+floorplan-check: place
+	DEF=$(PLACED_DEF) DESIGN_CONFIG=$(CURDIR)/flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The case has a phy pin on the wrong edge, which must be named
+floorplan-check-test: cells views
+	DEF=tests/cases/pin_wrong_side.def openroad -no_init -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/floorplan_check_test.log 2>&1 \
+	  && { echo "floorplan check passed a layout with a pin on the wrong edge"; exit 1; } || true
+	grep "FAIL pins: phy_rx_data\[0\] (phy 0) is on the south edge" $(BUILD)/floorplan_check_test.log
+
+equivalence: synth place
+	$(FLOW_MAKE) $(notdir $(PLACED_NETLIST))
+	$(call write_reference,$(BUILD)/reference/$(TOP).v)
+	$(call run_equivalence,$(BUILD)/equivalence,$(BUILD)/reference/$(TOP).v,$(PLACED_NETLIST),$(SYNTH_DIR)/hints)
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS)
+
+clean:
+	rm -rf $(CELL_DIR) $(VIEW_DIR) $(SYNTH_DIR) $(FLOW_WORK) $(STAMP_DIR) $(BUILD)/checks \
+	  $(BUILD)/reference $(BUILD)/equivalence
