@@ -32,7 +32,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 BENCH_CHECKS ?= lock,design,bench
 
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-PLACED := $(RESULTS)/3_3_place_gp.odb
+PLACED := $(RESULTS)/3_5_place_dp.odb
 PLACED_DEF := $(PLACED).def
 PLACED_NETLIST := $(PLACED).v
 FLOW_SETTINGS = flow/config.mk flow/floorplan.mk $(sort $(wildcard flow/*.tcl)) $(FUNC_SDC) \
@@ -125,7 +125,7 @@ place: floorplan
 	$(call check_stage,$(PLACED),clocked timed,$(BUILD)/checks/place)
 
 do-place:
-	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp
 	$(FLOW_MAKE) $(notdir $(PLACED_DEF))
 
 # CHECKS

@@ -49,8 +49,8 @@
   "bench": {
     "top": "sas_ecm_tb",
     "files": [
-      "tb/sas_ecm_phy.sv",
       "tb/sas_ecm_model.sv",
+      "tb/sas_ecm_phy.sv",
       "tb/sas_ecm_tb.sv"
     ],
     "inc": [

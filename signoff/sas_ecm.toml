@@ -36,5 +36,48 @@ reason = "scan chains are stitched by location after global placement"
 name = ["*/addr0*", "*/addr1*", "*/wmask0*", "*/csb0", "*/csb1", "*/web0"]
 reason = "the SRAM view sets a 0.04 ns input slew limit that no cell of the kit meets; the constraints hold these pins to the design's limit"
 
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.1, 6.25]
+output_ns = [0.0, 6.25]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.1, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "phy_*"
+modes = ["shift"]
+input_ns = [0.1, 4.4]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "pt_*"
+modes = ["shift"]
+input_ns = [0.1, 6.8]
+output_ns = [0.0, 6.8]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.1, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "clk"
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
+[[timing.port]]
+name = "s_axi_aclk"
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
 [power]
 workload = "test=workload"
