@@ -186,8 +186,10 @@ cycle before ``phy_ready`` rises) and counts every cycle. Every status that
 comes out of arbitration (ACCEPT, RETRY after arbitration, PATHWAY_BLOCKED) is
 therefore given in cycles of one fixed phase.
 
-An OPEN is uncontended when no other OPEN is outstanding for its destination
-group and its eligible set holds an idle phy. Its status pulse comes at most 12
+An OPEN is uncontended when, from its capture to its status, no other OPEN is
+outstanding for its destination group or from a phy of its eligible set in that
+group, and that set holds an idle phy at capture. An OPEN counts as outstanding
+from the edge that captures it. Its status pulse comes at most 12
 rising edges after the edge that captured it: the bench counts ``open_cycles``
 as the number of edges after the capturing edge up to and including the first
 edge that samples ``phy_open_status_valid`` high. The internal schedule is
@@ -306,7 +308,9 @@ keeps its ``phy_tx_valid``, ``phy_rx_credit``, ``phy_open_status_valid`` and
 ``phy_conn_valid`` low. When it falls, the phy's outstanding OPEN is voided
 without a status, a partial-pathway entry that names it is released, and its
 connection ends. Its partner is not told and stays connected to nothing until it
-closes.
+closes. A decision taken on the edge at which the phy's ``phy_ready`` falls is
+dropped when the phy is its source, and becomes RETRY when the phy was to be its
+destination. A rate-match buffer stays in use until the partner closes.
 
 Resets
 ------
