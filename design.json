@@ -69,7 +69,8 @@
       "+test=axi_reset +seed=8",
       "+test=random +seed=1",
       "+test=crossing +seed=9",
-      "+test=saturate +seed=10"
+      "+test=saturate +seed=10",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
