@@ -29,7 +29,7 @@ MACRO_COUNT := 8
 FUNC_SDC := constraints/func.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED := $(RESULTS)/3_5_place_dp.odb
@@ -154,3 +154,18 @@ bench:
 clean:
 	rm -rf $(CELL_DIR) $(VIEW_DIR) $(SYNTH_DIR) $(FLOW_WORK) $(STAMP_DIR) $(BUILD)/checks \
 	  $(BUILD)/reference $(BUILD)/equivalence
+
+# MODELS
+
+include model/model.mk
+
+# PICTURE
+
+# Drawn at 1.5 um a pixel, where single cells show, and scaled down to a small PNG for runs/
+LAYOUT_DEF ?= $(PLACED_DEF)
+PICTURE ?= runs/placed.png
+
+picture:
+	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DEF) PNG=$(BUILD)/picture.png MICRONS_PER_PIXEL=1.5 \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+	convert $(BUILD)/picture.png -resize 700x -colors 64 $(PICTURE)
