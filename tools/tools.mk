@@ -73,3 +73,19 @@ define run_equivalence
 	  tail -5 eqcheck.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
 endef
+
+# SIMULATION
+
+POPPY := poppy
+SIM_THREADS := 4
+SIM_TIMEOUT_S := 900
+SIM_CELL_MODELS := $(KIT)/sky130_fd_sc_hd/verilog
+SIM_MACRO_MODEL := $(KIT)/sky130_sram_macros/verilog/$(SRAM).v
+
+# Four-state run of a bench from an unknown start: $(1) log, $(2) top, $(3) sources.
+# The cell and macro models are libraries, so RTL that instantiates kit cells and
+# layout netlists run alike. Exits non-zero on the bench's $error, or on a time-out.
+simulate = timeout $(SIM_TIMEOUT_S) $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	--timescale 1ns/1ps -nospecify -DFUNCTIONAL -DUNIT_DELAY= \
+	-v $(SIM_CELL_MODELS)/primitives.v -v $(SIM_CELL_MODELS)/sky130_fd_sc_hd.v -v $(SIM_MACRO_MODEL) \
+	--top $(2) $(3) > $(1) 2>&1
