@@ -169,3 +169,7 @@ picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DEF) PNG=$(BUILD)/picture.png MICRONS_PER_PIXEL=1.5 \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 	convert $(BUILD)/picture.png -resize 700x -colors 64 $(PICTURE)
+
+# PROJECT CHECKS
+
+include scripts/checks.mk

@@ -1,0 +1,108 @@
+.PHONY: scan-shift scan-shift-test reset-sim reset-sim-test hold-area hold-area-test
+
+CHECKS_DIR := $(BUILD)/checks_own
+
+# The final netlist once it exists, else the placed one
+NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(PLACED_NETLIST))
+
+# SCAN SHIFT
+
+SCAN_SHIFT_DIR ?= $(CHECKS_DIR)/scan_shift
+
+# The chains are traced first, and the bench checks those that reach their scan_out.
+# A fault found by the trace is passed to the bench, so that its closing line has it.
+scan-shift: views
+	rm -rf $(SCAN_SHIFT_DIR) && mkdir -p $(SCAN_SHIFT_DIR)
+	test -n "$(NETLIST)" && test -e "$(NETLIST)" \
+	  || { echo "scan shift: no layout netlist at $(or $(NETLIST),$(PLACED_NETLIST)), failed"; exit 1; }
+	NETLIST=$(NETLIST) OUT_DIR=$(SCAN_SHIFT_DIR) TOP=$(TOP) LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+	  timeout 600 openroad -no_init -exit scripts/scan_chains.tcl > $(SCAN_SHIFT_DIR)/chains.log 2>&1 || true
+	grep -h "^FAIL \|^left out: " $(SCAN_SHIFT_DIR)/chains.log || true
+	test -s $(SCAN_SHIFT_DIR)/scan_shift_tb.sv \
+	  || { echo "scan shift: chains not traced (see $(SCAN_SHIFT_DIR)/chains.log), failed"; exit 1; }
+	@status=0; \
+	$(call simulate,$(SCAN_SHIFT_DIR)/shift.log,scan_shift_tb,$(NETLIST) $(SCAN_SHIFT_DIR)/scan_shift_tb.sv) || status=$$?; \
+	grep -h "^scan_out\[\|^chain \|^scan shift: " $(SCAN_SHIFT_DIR)/shift.log || true; \
+	if ! grep -q "^scan shift: .*, \(passed\|failed\)$$" $(SCAN_SHIFT_DIR)/shift.log; then \
+	  echo "scan shift: no verdict from the simulation, status $$status (see $(SCAN_SHIFT_DIR)/shift.log), failed"; \
+	  exit 1; \
+	fi; \
+	[ $$status -eq 0 ] && grep -q "^scan shift: .*, passed$$" $(SCAN_SHIFT_DIR)/shift.log
+
+# The case has two links swapped in chain 2, a flop held out of shift in chain 5 and
+# chain 6 cut from its output, each of which must be named
+scan-shift-test: views
+	mkdir -p $(CHECKS_DIR)
+	$(MAKE) --no-print-directory scan-shift NETLIST=tests/cases/scan_faults.v \
+	  SCAN_SHIFT_DIR=$(CHECKS_DIR)/scan_shift_test > $(CHECKS_DIR)/scan_shift_test.log 2>&1 \
+	  && { echo "scan shift passed a netlist with broken chains"; exit 1; } || true
+	grep "^FAIL flop u_chain2_first is on no scan chain" $(CHECKS_DIR)/scan_shift_test.log
+	grep "^chain 2: 2 flops, 0 of" $(CHECKS_DIR)/scan_shift_test.log
+	grep "^chain 5: 2 flops, [1-9][0-9]* of 128 bits wrong" $(CHECKS_DIR)/scan_shift_test.log
+	grep "^FAIL chain 6 stops at u_chain6_second, which reaches no scan flop and no scan_out" \
+	  $(CHECKS_DIR)/scan_shift_test.log
+	grep "^scan shift: 2 of 8 chains wrong, 2 faults in the netlist, failed" $(CHECKS_DIR)/scan_shift_test.log
+	@echo "scan shift test: the swapped links, the held flop and the cut output were found, passed"
+
+# RESET SIMULATION
+
+RESET_SIM_DIR ?= $(CHECKS_DIR)/reset_sim
+RESET_SIM_ROOT ?= .
+RESET_SIM_RUNS ?= rtl netlist
+
+# The RTL files are those of design.json, taken below RESET_SIM_ROOT
+reset-sim:
+	rm -rf $(RESET_SIM_DIR) && mkdir -p $(RESET_SIM_DIR)
+	@failed=""; \
+	for run in $(RESET_SIM_RUNS); do \
+	  status=0; \
+	  tclsh scripts/reset_sim.tcl -kind $$run -top $(TOP) -out $(RESET_SIM_DIR)/$$run -root $(RESET_SIM_ROOT) \
+	    -netlist "$(NETLIST)" $(if $(TRACKER_DEPTH),-parameters TRACKER_DEPTH=$(TRACKER_DEPTH)) \
+	    && $(call simulate,$(RESET_SIM_DIR)/$$run/sim.log,reset_sim_tb,-f $(RESET_SIM_DIR)/$$run/sources.f) \
+	    || status=$$?; \
+	  grep -h "^[a-z_]* is \|^[a-z_]* unknown in \|^reset sim " $(RESET_SIM_DIR)/$$run/sim.log 2>/dev/null || true; \
+	  if [ $$status -ne 0 ] || ! grep -q "^reset sim $$run: .*, passed$$" $(RESET_SIM_DIR)/$$run/sim.log; then \
+	    failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "reset sim: unknown or no verdict after reset on$$failed (see $(RESET_SIM_DIR)), failed"; \
+	  exit 1; \
+	fi; \
+	echo "reset sim: no control output unknown after reset in $(RESET_SIM_RUNS), passed"
+
+# The copy of the RTL loses the reset of the write response valid, which must be named
+reset-sim-test:
+	rm -rf $(CHECKS_DIR)/reset_sim_copy && mkdir -p $(CHECKS_DIR)/reset_sim_copy
+	cp -r rtl $(CHECKS_DIR)/reset_sim_copy/
+	sed -i "0,/^ *bvalid_q <= 1'b0;/{//d}" $(CHECKS_DIR)/reset_sim_copy/rtl/sas_ecm_axi_slave.v
+	! diff -q rtl/sas_ecm_axi_slave.v $(CHECKS_DIR)/reset_sim_copy/rtl/sas_ecm_axi_slave.v > /dev/null
+	$(MAKE) --no-print-directory reset-sim RESET_SIM_RUNS=rtl RESET_SIM_ROOT=$(CHECKS_DIR)/reset_sim_copy \
+	  RESET_SIM_DIR=$(CHECKS_DIR)/reset_sim_test > $(CHECKS_DIR)/reset_sim_test.log 2>&1 \
+	  && { echo "reset sim passed an RTL with a valid left out of reset"; exit 1; } || true
+	grep "^s_axi_bvalid is x in cycle 10" $(CHECKS_DIR)/reset_sim_test.log
+	grep "^reset sim rtl: 1 of 12 control outputs unknown after reset, failed" $(CHECKS_DIR)/reset_sim_test.log
+	grep "^reset sim: unknown or no verdict after reset on rtl" $(CHECKS_DIR)/reset_sim_test.log
+	@echo "reset sim test: the valid left out of reset was found, passed"
+
+# HOLD BUFFER AREA
+
+# The router's hold repair names each buffer it inserts hold and a number
+HOLD_PREFIX := hold
+HOLD_AREA_LIMIT := 8
+HOLD_LAYOUTS = $(wildcard $(RESULTS)/5_route.odb.def $(RESULTS)/4_cts.odb.def)
+DEF ?= $(or $(wildcard $(RESULTS)/6_final.def),$(if $(HOLD_LAYOUTS),$(shell ls -t $(HOLD_LAYOUTS) | head -1)))
+
+hold-area: views
+	tclsh scripts/hold_area.tcl -def "$(DEF)" -lefs "$(CELL_LEF) $(SRAM_LEF)" \
+	  -prefix $(HOLD_PREFIX) -limit $(HOLD_AREA_LIMIT)
+
+# The case has three hold buffers among sixteen cells, under the limit only if fill,
+# tap and decap cells were counted
+hold-area-test: views
+	mkdir -p $(CHECKS_DIR)
+	$(MAKE) --no-print-directory hold-area DEF=tests/cases/hold_heavy.def > $(CHECKS_DIR)/hold_area_test.log 2>&1 \
+	  && { echo "hold area passed a layout with too many hold buffers"; exit 1; } || true
+	grep "^hold area: 3 hold buffers, 30 of 304 um2 cell area, 9.88% (limit 8%), failed" \
+	  $(CHECKS_DIR)/hold_area_test.log
+	@echo "hold area test: the share over the limit was found, passed"
