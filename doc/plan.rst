@@ -3,7 +3,8 @@ Plan
 
 sas_ecm switches the dword-pair streams of sixteen 6 Gb/s SAS phys and decides
 their OPEN requests. It is one flat level on sky130hd, clocked at 80 MHz, with
-about 38,000 standard cells and eight sky130_sram_1kbyte_1rw1r_32x256_8 macros.
+53,399 standard cells after synthesis (planned at about 38,000) and eight
+sky130_sram_1kbyte_1rw1r_32x256_8 macros.
 The ports, registers and the behavior seen at them are given in Interface.
 Where this note and the block's requirements differ, the requirements hold.
 
@@ -22,32 +23,36 @@ Where this note and the block's requirements differ, the requirements hold.
 Units
 -----
 
-=======================  =====  ==============================================================  ================
-Unit                     Count  Contents                                                        Cells
-=======================  =====  ==============================================================  ================
-Port ingress             16     stream and OPEN input registers, wait-time counter, checks      3,800
-Port egress              16     output registers, status, connection indication, ``phy_ready``  1,900
-Crossbar segment         4      four 67-bit outputs with a 17:1 select, buffer-write select     16,800
-Group arbiter            4      group best, ring hop, decisions, phy state, broadcast           9,400
-Partial-pathway tracker  4      ``TRACKER_DEPTH`` entries                                       2,600 at depth 8
-Rate-match buffer        4      two SRAM wrappers, input register, entry queue, drain, credits  9,560 trial
-Register slave           1      AXI4-Lite slave, register file and per-phy counters             4,500
-Pass-through             1      two 161-bit register stages without reset                       350
-Clocking                 1      reset synchronizer, sequencer, clock gates                      200
-Total                                                                                           49,110
-=======================  =====  ==============================================================  ================
+==============================  =====  ==============================================================  ======  =========
+Unit                            Count  Contents                                                        Cells   Registers
+==============================  =====  ==============================================================  ======  =========
+Stream registers and crossbar   1      input and output registers, four segments, credit forwarding    18,243  2,176
+Rate-match buffer               4      SRAM wrappers, input register, entry queue, drain, credits      9,790   3,568
+Group arbiter                   4      group best, ring hop, home decision                             9,908   856
+OPEN ingress                    16     OPEN registers, wait-time counter, checks, status register      3,427   1,808
+Connection table                1      phy state, closes, connection outputs                           1,878   288
+Partial-pathway tracker         4      ``TRACKER_DEPTH`` entries                                       674     416
+Connection manager, shared      1      ring phase, microsecond tick, broadcast, buffer grant           4,131   94
+Register file                   1      registers and per-phy counters on the core clock                3,524   809
+AXI4-Lite slave                 1      slave on the register clock                                     739     67
+Pass-through                    1      two 161-bit register stages without reset                       324     322
+Top and resets                  1      ``phy_ready`` registers, synchronizer, sequencer                761     21
+Total                                                                                                  53,399  10,425
+==============================  =====  ==============================================================  ======  =========
 
-The rate-match figure is four buffers of about 2,390 cells each, from a trial
-synthesis of the buffer alone. The other figures are the plan's estimate until
-the first synthesis counts them. The flow also adds about 4,550 buffers at the
-ports when the floorplan is made.
+The figures are the first synthesis of the RTL at depth 4, eight SRAMs
+included in the total (Runs, 001). The plan's estimate was 45,150. The
+arbiters, with an 80-bit compare on every hop and six in every group best, and
+the rate-match buffers, whose queue holds 32-bit primitive dwords, take most of
+the excess. The flow adds port buffers, scan flops, taps and the clock trees on
+top.
 
-``TRACKER_DEPTH`` defaults to 8 in the RTL and may be set from 4 to 16. Each step
-of depth costs about 325 cells across the four trackers. After the first
-synthesis we set the depth that brings the count nearest 38,000 and correct the
-planned size in these documents to the measured count. At the estimate above
-the depth is 4 (about 47,810 cells). No function is padded or cut to reach the
-figure, and all units are built at full size from the first synthesis.
+``TRACKER_DEPTH`` may be set from 4 to 16. Each step of depth costs about 550
+cells across the four trackers (53,399 cells at depth 4, 55,563 at 8, 60,124 at
+16), so every legal depth is far above the 38,000 that the requirements plan
+for. We set the depth nearest that figure, 4, and the planned size of this
+block is corrected to the measured 53,399 cells. No function was padded or cut
+to reach a figure.
 
 Data path and credits
 ---------------------
@@ -376,26 +381,21 @@ counting cells, taps and macros.
 ===========  =============================================  ==========
 Item         Basis                                          Area (um2)
 ===========  =============================================  ==========
-Cells        38,000 at 11.8 um2                             448,400
-Taps         one tapvpwrvgnd_1 (1.25 um2) per 28 um of row  48,800
+Cells        first synthesis, 50,323 cells                  441,700
+Scan         8,634 flops swapped to sdfxtp at 6.26 um2      54,000
+Taps         tapvpwrvgnd_1 as placed by the tap script      50,700
 SRAMs        8 at 479.78 x 397.5 um                         1,525,700
-Total                                                       2,022,900
-Core at 45%                                                 4,495,300
+Total                                                       2,072,100
+Core at 45%                                                 4,604,700
 ===========  =============================================  ==========
 
-- The average cell area assumes about a quarter of the cells are scan flops
-  (sdfxtp_1, 26.3 um2) and the rest are gates and buffers of about 7 um2.
-- Taps are a 14 um checkerboard over the core less the SRAMs.
-- The core is inset 10 um from the die on each side, for pin access and the
-  ends of the power straps. At 3:2 this gives a die of 2,622 x 1,748 um.
-- We round the die up to 2,640 x 1,760 um, keeping 3:2 with a height that is a
-  multiple of 20 um. The core, snapped to the site and row grid, is 2,619.7 x
-  1,738.1 um (639 rows), and the utilization at the estimate is 44.4%.
-
-The outline is the plan's estimate. The first synthesis's cell area, port
-buffers included, replaces the cell row, and the outline is recomputed the same
-way. At the unit estimate for depth 4 (47,810 cells and the port buffers) the
-utilization of this outline would be about 48%.
+- The core is inset about 10 um from the die on each side, for pin access and
+  the ends of the power straps.
+- A 3:2 die of 2,655 x 1,770 um gives a core of 2,634.4 x 1,746.2 um once it
+  is snapped to the site and row grid, 4,600,300 um2.
+- The netlist at depth 4 (53,399 cells, 483,975 um2 before the scan swap) fills
+  that core to 46.0% at the floorplan (Runs, 002), within a point of the
+  target. The outline is fixed at RTL freeze from the frozen netlist.
 
 SRAM field
 ~~~~~~~~~~
