@@ -35,12 +35,22 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED := $(RESULTS)/3_5_place_dp.odb
 PLACED_DEF := $(PLACED).def
 PLACED_NETLIST := $(PLACED).v
-FLOW_SETTINGS = flow/config.mk flow/floorplan.mk $(sort $(wildcard flow/*.tcl)) $(FUNC_SDC) \
+# The stages after placement have settings and hooks of their own, which leave placement as it is
+BACKEND_SETTINGS = flow/backend.mk $(sort $(wildcard flow/cts*.tcl flow/post_cts.tcl flow/grt*.tcl \
+	flow/route*.tcl flow/eco*.tcl flow/final*.tcl))
+FLOW_SETTINGS = flow/config.mk flow/floorplan.mk \
+	$(filter-out $(BACKEND_SETTINGS),$(sort $(wildcard flow/*.tcl))) $(FUNC_SDC) \
 	$(CELL_DIR)/dont_use.mk $(CELL_DIR)/dont_use.tcl $(SRAM_LIB) $(SRAM_LEF)
+CTS_DB := $(RESULTS)/4_cts.odb
+GRT_DB := $(RESULTS)/5_1_grt.odb
+ROUTED_DB := $(RESULTS)/5_route.odb
+FINAL_DEF := $(RESULTS)/6_final.def
+FINAL_GDS := $(RESULTS)/6_final.gds
 
 include tools/tools.mk
 
-.PHONY: all ci cells views synth do-synth floorplan do-floorplan place do-place audit audit-test \
+.PHONY: all ci cells views synth do-synth floorplan do-floorplan place do-place cts do-cts grt do-grt \
+	route do-route final do-final gds do-gds signoff audit audit-test \
 	floorplan-check floorplan-check-test equivalence early bench clean
 
 all: place
@@ -124,9 +134,60 @@ place: floorplan
 	$(call check_stage,$(RESULTS)/2_floorplan.odb,power_grid,$(BUILD)/checks/floorplan)
 	$(call check_stage,$(PLACED),clocked timed,$(BUILD)/checks/place)
 
+# The flow writes a DEF only where none exists
 do-place:
+	rm -f $(PLACED_DEF)
 	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp
 	$(FLOW_MAKE) $(notdir $(PLACED_DEF))
+
+cts: place
+	$(call staged,cts,$(PLACED) $(BACKEND_SETTINGS) $(FUNC_SDC),,$(CTS_DB).def)
+	tclsh scripts/cell_list.tcl audit -clocks "clk s_axi_aclk" $(CTS_DB).def
+
+# The tree starts from the flow's copy of the placed database
+do-cts:
+	rm -f $(CTS_DB).def
+	$(FLOW_MAKE) do-3_place do-3_place.sdc
+	$(FLOW_MAKE) do-cts
+	$(FLOW_MAKE) $(notdir $(CTS_DB)).def
+
+grt: cts
+	$(call staged,grt,$(CTS_DB) $(BACKEND_SETTINGS) $(FUNC_SDC),,$(GRT_DB))
+
+do-grt:
+	$(FLOW_MAKE) do-grt
+
+route: grt
+	$(call staged,route,$(GRT_DB) $(BACKEND_SETTINGS),,$(ROUTED_DB).def)
+	tclsh scripts/cell_list.tcl audit -clocks "clk s_axi_aclk" $(ROUTED_DB).def
+
+do-route:
+	rm -f $(ROUTED_DB).def
+	$(FLOW_MAKE) do-route
+	$(FLOW_MAKE) $(notdir $(ROUTED_DB)).def
+
+final: route
+	$(call staged,final,$(ROUTED_DB) $(BACKEND_SETTINGS),,$(FINAL_DEF))
+	tclsh scripts/cell_list.tcl audit -clocks "clk s_axi_aclk" $(FINAL_DEF)
+
+do-final:
+	$(FLOW_MAKE) do-final
+
+gds: final
+	$(call staged,gds,$(FINAL_DEF) $(BACKEND_SETTINGS),,$(FINAL_GDS))
+
+do-gds:
+	rm -f $(FINAL_GDS) $(RESULTS)/6_1_merged.gds
+	$(FLOW_MAKE) do-gds
+	$(call copy_pin_shapes,$(FINAL_GDS))
+
+# The flow streams the block's pins on datatype 16 only
+define copy_pin_shapes
+	$(PYTHON_EXE) flow/final_pins.py $(1)
+endef
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG)
 
 # CHECKS
 

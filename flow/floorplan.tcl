@@ -53,18 +53,27 @@ set west_x $core_lx
 set pair_x [expr {$core_lx + ceil(($sram_width + $pair_gap) / $site_width - 1e-6) * $site_width}]
 set east_x [expr {$core_ux - $sram_width}]
 
+# The east column is centred on the core's height, with the row pitch
+# between its two SRAMs. Beside the top two rows it left a band of 210 um
+# over it, too low for the horizontal wires of phys 5 to 7 on their way into
+# the channel, and global routing overflowed at its north-west corner.
+set east_edge [expr {($core_ly + $core_uy + $row_pitch + $sram_height) / 2}]
+set east_edge [expr {round(($east_edge - $grid_offset) / $grid_step) * $grid_step + $grid_offset}]
+set east_upper_y [expr {$east_edge - $sram_height}]
+set east_lower_y [expr {$east_upper_y - $row_pitch}]
+
 # PLACEMENT
 # Port 1 (read) is on the top edge in R0, port 0 (write) on the bottom,
 # and the port 0 controls are on the west edge. In the top row the west
 # SRAM is mirrored (MY), so the controls of both face the pair's gap; rows
 # that read downward can only use MX.
 # Group 0: top row, reads toward the north pins.
-# Group 1: east column over the top two rows, write edges facing.
+# Group 1: east column at mid height, write edges facing.
 # Group 2: bottom row, reads toward the south pins.
 # Group 3: middle row, reads down toward its segment in the lower channel.
 set arrangement [list \
   [list $west_x $top_row_y MY] [list $pair_x $top_row_y R0] \
-  [list $east_x $top_row_y R0] [list $east_x $middle_row_y MX] \
+  [list $east_x $east_upper_y R0] [list $east_x $east_lower_y MX] \
   [list $west_x $bottom_row_y MX] [list $pair_x $bottom_row_y MX] \
   [list $west_x $middle_row_y MX] [list $pair_x $middle_row_y MX]]
 
@@ -86,7 +95,7 @@ foreach {lower_y upper_y} [list $middle_row_y $top_row_y $bottom_row_y $middle_r
   create_blockage -soft -region [list $core_lx [expr {$lower_y + $sram_height}] \
     $west_ux $upper_y]
 }
-create_blockage -soft -region [list $east_x [expr {$middle_row_y + $sram_height}] \
-  $core_ux $top_row_y]
+create_blockage -soft -region [list $east_x [expr {$east_lower_y + $sram_height}] \
+  $core_ux $east_upper_y]
 
-utl::info FLW 903 "SRAM rows at $top_row_y, $middle_row_y and $bottom_row_y um, pin bands $north_band and $south_band um, channel [expr {$east_x - $west_ux}] um"
+utl::info FLW 903 "SRAM rows at $top_row_y, $middle_row_y and $bottom_row_y um, east column at $east_lower_y and $east_upper_y um, pin bands $north_band and $south_band um, channel [expr {$east_x - $west_ux}] um"

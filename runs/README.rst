@@ -11,4 +11,8 @@ Run    Date        Stage reached           WNS ns  TNS ns   Hold ns  Overflow  D
 =====  ==========  ======================  ======  =======  =======  ========  =====  =============  ==========================================
 001    2026-12-19  synthesis               -0.44   -1.27    n/a      n/a       n/a    483,975        first full-size count, depth set to 4
 002    2026-12-19  detailed placement      +0.96   0.00     n/a      n/a       n/a    see record     ideal clocks, after the resizer
+003    2026-12-20  clock tree              +0.99   0.00     +0.15    n/a       n/a    664,941        budgets on the built tree, skew bound 0.35
+004    2026-12-20  global route            +1.12   0.00     +0.15    3,712     n/a    see record     east column centred, layer adjustments
+005    2026-12-20  global route            n/a     n/a      n/a      4,786     n/a    see record     density 0.38, gap mouths: not kept
+006    2026-12-20  GDS                     +0.99   0.00     +0.12    4,149     0      712,954        sign-off slack passes, electrical fails
 =====  ==========  ======================  ======  =======  =======  ========  =====  =============  ==========================================

@@ -1,0 +1,31 @@
+backend_dir := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# The hooks read the constraints again once the tree is built, because the port
+# budgets follow the mean clock arrival.
+export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/func.sdc
+
+# CLOCK TREE
+
+# Each clock gets its own tree, and the post-tree hook brings the AXI tree to
+# the core tree's insertion delay. Skew is bounded for the port registers, which
+# must sit within 300 ps of the mean arrival; a bound of 0.3 ns or less doubled
+# the insertion delay to 8 ns.
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew 0.35 -no_tree_balance
+export PRE_CTS_TCL = $(backend_dir)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(backend_dir)/post_cts.tcl
+
+# GLOBAL ROUTE
+
+# The router's rounds end at the first one that gains nothing; the higher cap
+# lets them go on while the overflow still falls.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(backend_dir)/grt.tcl
+
+# Antennas are repaired in the post-route hook, with a ratio margin
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(backend_dir)/grt_antennas.tcl
+
+# DETAILED ROUTE
+
+export POST_DETAIL_ROUTE_TCL = $(backend_dir)/route.tcl
