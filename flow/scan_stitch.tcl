@@ -218,6 +218,16 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
       [$inst findITerm Q] connect $net
     }
   }
+  # The chain ends through an AND with scan_en, so that scan_out stays low
+  # in functional mode as the RTL has it, instead of showing the last flop.
+  set gate [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__and2_1] "scan_out_gate_$chain"]
+  set out_box [$scan_out getBBox]
+  $gate setLocation [$out_box xMin] [expr {[$out_box yMin] < [[$block getCoreArea] yMin] ? [[$block getCoreArea] yMin] : [[$block getCoreArea] yMax] - [[$gate getMaster] getHeight]}]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  set net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm X] connect $net
   set old_net [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net
