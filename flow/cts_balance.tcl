@@ -55,7 +55,7 @@ proc add_delay_stage { index } {
   set inst [odb::dbInst_create $block $::axi_delay_master axi_clock_delay_$index]
   $inst setLocation {*}$::axi_root
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block axi_clock_delay_$index]
+  set net [odb::dbNet_create $block axi_clock_delayed_$index]
   $net setSigType CLOCK
   foreach iterm [$port_net getITerms] {
     if { [$iterm isInputSignal] } {

@@ -109,7 +109,7 @@ proc buffer_loads { loads fanout master prefix } {
     set buffer [odb::dbInst_create $block $master ${prefix}_$index]
     $buffer setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $net
