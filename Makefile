@@ -25,6 +25,7 @@ SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIB := $(VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(VIEW_DIR)/$(SRAM).lef
 MACRO_COUNT := 8
+STREAM_TECH := $(VIEW_DIR)/sky130hd.lyt
 
 FUNC_SDC := constraints/func.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
@@ -35,6 +36,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED := $(RESULTS)/3_5_place_dp.odb
 PLACED_DEF := $(PLACED).def
 PLACED_NETLIST := $(PLACED).v
+FLOORPLAN_DEF := $(RESULTS)/2_floorplan.odb.def
 # The stages after placement have settings and hooks of their own, which leave placement as it is
 BACKEND_SETTINGS = flow/backend.mk $(sort $(wildcard flow/cts*.tcl flow/post_cts.tcl flow/grt*.tcl \
 	flow/route*.tcl flow/eco*.tcl flow/final*.tcl))
@@ -93,7 +95,7 @@ audit-test: cells
 
 # SRAM VIEWS
 
-views: $(SRAM_LIB) $(SRAM_LEF)
+views: $(SRAM_LIB) $(SRAM_LEF) $(STREAM_TECH)
 
 # The timing view's 0.04 ns slew limit on address and mask pins is met by no cell and stops repair,
 # so the flow reads a copy without it and the constraints set the limit.
@@ -108,6 +110,13 @@ $(SRAM_LEF): $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
 	sed -e 's/^VERSION 5\.4 ;/VERSION 5.7 ;/' -e '/^NAMESCASESENSITIVE/d' \
 	  -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 	test $$(grep -c "ANTENNAGATEAREA" $@) -eq $$(grep -c "DIRECTION INPUT" $<)
+
+# The platform's stream technology has no layers for metal fill, which then goes to numbers of the
+# reader's choosing, so the copy maps each metal's fill to the kit's fill datatype on its mask layer.
+$(STREAM_TECH): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	mkdir -p $(@D)
+	sed "s|<layer-map>layer_map('areaid.analog|<layer-map>layer_map('met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';'areaid.analog|" $< > $@
+	test $$(grep -o "[a-z0-9]*\.FILL : [0-9]*/28" $@ | wc -l) -eq 5
 
 # SYNTHESIS
 
@@ -124,10 +133,13 @@ do-synth:
 # LAYOUT
 
 floorplan: synth
-	$(call staged,floorplan,$(SYNTH_NETLIST) $(FLOW_SETTINGS),,$(RESULTS)/2_floorplan.odb)
+	$(call staged,floorplan,$(SYNTH_NETLIST) $(FLOW_SETTINGS),,$(FLOORPLAN_DEF))
 
+# The floorplan check measures utilization on the floorplan's DEF
 do-floorplan:
+	rm -f $(FLOORPLAN_DEF)
 	$(FLOW_MAKE) do-yosys do-1_synth do-floorplan
+	$(FLOW_MAKE) $(notdir $(FLOORPLAN_DEF))
 
 place: floorplan
 	$(call staged,place,$(RESULTS)/2_floorplan.odb $(FLOW_SETTINGS),,$(PLACED_DEF))
@@ -161,9 +173,10 @@ route: grt
 	$(call staged,route,$(GRT_DB) $(BACKEND_SETTINGS),,$(ROUTED_DB).def)
 	tclsh scripts/cell_list.tcl audit -clocks "clk s_axi_aclk" $(ROUTED_DB).def
 
+# Global routing is the stage before, so the flow's route target is taken from detailed routing on
 do-route:
 	rm -f $(ROUTED_DB).def
-	$(FLOW_MAKE) do-route
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(FLOW_MAKE) $(notdir $(ROUTED_DB)).def
 
 final: route
@@ -173,13 +186,15 @@ final: route
 do-final:
 	$(FLOW_MAKE) do-final
 
-gds: final
-	$(call staged,gds,$(FINAL_DEF) $(BACKEND_SETTINGS),,$(FINAL_GDS))
+gds: final views
+	$(call staged,gds,$(FINAL_DEF) $(BACKEND_SETTINGS) $(STREAM_TECH) $(wildcard flow/final*.py),,$(FINAL_GDS))
 
+# The platform sets its own stream technology, so the copy is named on the command line
 do-gds:
 	rm -f $(FINAL_GDS) $(RESULTS)/6_1_merged.gds
-	$(FLOW_MAKE) do-gds
+	$(FLOW_MAKE) KLAYOUT_TECH_FILE=$(abspath $(STREAM_TECH)) do-gds
 	$(call copy_pin_shapes,$(FINAL_GDS))
+	$(PYTHON_EXE) flow/final_fill.py $(FINAL_GDS)
 
 # The flow streams the block's pins on datatype 16 only
 define copy_pin_shapes
@@ -192,14 +207,17 @@ signoff: gds
 # CHECKS
 
 floorplan-check: place
-	DEF=$(PLACED_DEF) DESIGN_CONFIG=$(CURDIR)/flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+	DEF=$(PLACED_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
 
-# The case has a phy pin on the wrong edge, which must be named
+# The case has a phy pin on the wrong edge, and a floorplan of SRAMs alone at 33% of the core, each
+# of which must be named
 floorplan-check-test: cells views
-	DEF=tests/cases/pin_wrong_side.def openroad -no_init -exit scripts/check_floorplan.tcl \
-	  > $(BUILD)/floorplan_check_test.log 2>&1 \
+	DEF=tests/cases/pin_wrong_side.def FLOORPLAN_DEF=tests/cases/floorplan_sparse.def \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/floorplan_check_test.log 2>&1 \
 	  && { echo "floorplan check passed a layout with a pin on the wrong edge"; exit 1; } || true
 	grep "FAIL pins: phy_rx_data\[0\] (phy 0) is on the south edge" $(BUILD)/floorplan_check_test.log
+	grep "FAIL utilization: 33.17% at the floorplan, not 45%" $(BUILD)/floorplan_check_test.log
 
 equivalence: synth place
 	$(FLOW_MAKE) $(notdir $(PLACED_NETLIST))

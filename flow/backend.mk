@@ -22,10 +22,17 @@ export POST_CTS_TCL = $(backend_dir)/post_cts.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(backend_dir)/grt.tcl
 
-# Antennas are repaired in the post-route hook, with a ratio margin
+# Antennas, and the output port nets that the repairs left alone, are
+# repaired in the hook after global routing
 export SKIP_ANTENNA_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(backend_dir)/grt_antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(backend_dir)/grt_post.tcl
 
 # DETAILED ROUTE
 
 export POST_DETAIL_ROUTE_TCL = $(backend_dir)/route.tcl
+
+# FINISHING
+
+# Metal fill by the platform's rules; the stream stage maps it with a
+# run-time copy of the platform's stream technology (see the top Makefile).
+export USE_FILL = 1

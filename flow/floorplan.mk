@@ -1,12 +1,15 @@
 floorplan_dir := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # OUTLINE
-# A 3:2 die with 45% utilization at the floorplan: 441,700 um2 of cells
-# (50,300 from synthesis), 54,000 um2 more for 8,634 scan flops, 50,700 um2
-# of taps and 1,525,700 um2 of SRAM over a core of 4,600,300 um2. The core
-# is inset by about 10 um, on the site and row grid.
-export DIE_AREA  = 0 0 2655 1770
-export CORE_AREA = 10.12 10.88 2644.54 1757.12
+# A 3:2 die at 45% utilization at the floorplan. Synthesis gives 483,975 um2
+# of cells, the scan swap 65,206 um2 more (10,423 dfxtp become sdfxtp), the
+# tie fanout repair 252 um2 and the eight SRAMs 1,525,700 um2. Taps stand one
+# in every 28 um of row outside the SRAM halos, 42,387 of them in 53,035 um2,
+# or 1.7% of that part of the core. The sum of 2,128,169 um2 is 45.0% of a
+# core of 5,806 sites by 651 rows (4,729,168 um2), which a die of 2691 by
+# 1794 um holds about 10 um in from each edge.
+export DIE_AREA  = 0 0 2691 1794
+export CORE_AREA = 10.12 10.88 2680.88 1781.60
 
 # FLOORPLAN HOOKS
 export POST_FLOORPLAN_TCL = $(floorplan_dir)/floorplan.tcl
@@ -17,6 +20,7 @@ export PDN_TCL            = $(floorplan_dir)/pdn.tcl
 
 # PLACEMENT HOOKS
 export POST_GLOBAL_PLACE_TCL = $(floorplan_dir)/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(floorplan_dir)/port_buffers.tcl
 
 # PINS
 export IO_PLACER_H = met3

@@ -9,3 +9,14 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
+
+# OUTPUT PORT WIRES
+# Kept from the stage's repairs, as after the tree, so that hold cells go ahead
+# of the port buffers. The hook after global routing repairs them.
+set port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL" } {
+    lappend port_nets [[$bterm getNet] getName]
+  }
+}
+set_dont_touch [get_nets $port_nets]

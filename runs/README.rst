@@ -15,4 +15,8 @@ Run    Date        Stage reached           WNS ns  TNS ns   Hold ns  Overflow  D
 004    2026-12-20  global route            +1.12   0.00     +0.15    3,712     n/a    see record     east column centred, layer adjustments
 005    2026-12-20  global route            n/a     n/a      n/a      4,786     n/a    see record     density 0.38, gap mouths: not kept
 006    2026-12-20  GDS                     +0.99   0.00     +0.12    4,149     0      712,954        sign-off slack passes, electrical fails
+007    2026-12-20  GDS                     +1.08   0.00     +0.11    3,048     n/a    714,142        one slew miss left, clock check pending
+008    2026-12-20  detailed placement      n/a     n/a      n/a      n/a       n/a    see record     die 2691 by 1794 um, 45.00% at floorplan
+009    2026-12-20  GDS                     n/a     n/a      n/a      n/a       0      see record     metal fill on the fill layers, LVS passes
+010    2026-12-20  global route            n/a     n/a      n/a      1,711     n/a    see record     layer adjustments: not kept
 =====  ==========  ======================  ======  =======  =======  ========  =====  =============  ==========================================

@@ -1,4 +1,4 @@
-# Usage: DEF=placed.def [DESIGN_CONFIG=flow/config.mk] openroad -no_init -exit scripts/check_floorplan.tcl
+# Usage: DEF=placed.def FLOORPLAN_DEF=floorplan.def [DESIGN_CONFIG=flow/config.mk] openroad -no_init -exit scripts/check_floorplan.tcl
 # Prints one FAIL line for each violation and exits with 1 if there is any.
 
 set failures 0
@@ -316,33 +316,82 @@ foreach inst $srams {
 pass keepouts "cells clear of macro halos and hard blockages, soft blockages under $soft_limit% full, every channel covered"
 
 # UTILIZATION AT THE FLOORPLAN
-# Port buffers, repair buffers and the scan enable tree come after the
-# floorplan and are left out.
-set area 0.0
-set later 0
-foreach inst [concat $cells $macros] {
-  if { [is_buffer $inst] && [regexp {^(input|output|split|wire|max_length|max_cap|load_slew|fanout|rebuffer|place|hold|scan_enable_tree)_?\d+$} [$inst getName]] } {
-    incr later
-    continue
+# Read from the floorplan's own DEF, which holds the synthesized netlist after
+# the scan swap, the taps and the macros, before placement repairs and sizes
+# any cell. Its core is the box of its rows.
+proc floorplan_use { path } {
+  set file [open $path]
+  set units 1000.0
+  set section ""
+  set area 0.0
+  set cells 0
+  set rows {}
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^\s*UNITS DISTANCE MICRONS (\d+)} $line -> value] } {
+      set units [expr {double($value)}]
+    } elseif { [regexp {^\s*ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)} $line -> site x y columns lines step_x step_y] } {
+      set height 0
+      foreach lib [[ord::get_db] getLibs] {
+        if { [$lib findSite $site] ne "NULL" } {
+          set height [[$lib findSite $site] getHeight]
+        }
+      }
+      lappend rows [list $x $y [expr {$x + $columns * $step_x}] [expr {$y + $height + ($lines - 1) * $step_y}]]
+    } elseif { [regexp {^COMPONENTS } $line] } {
+      set section components
+    } elseif { [regexp {^END COMPONENTS} $line] } {
+      set section ""
+    } elseif { $section eq "components" && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name] } {
+      if { [regexp {__(fill|decap)} $name] } {
+        continue
+      }
+      set master [[ord::get_db] findMaster $name]
+      if { $master eq "NULL" } {
+        close $file
+        return [list error "cell $name of the floorplan is in no LEF"]
+      }
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      incr cells
+    }
   }
-  if { [regexp {__(fill|decap)} [[$inst getMaster] getName]] } {
-    continue
+  close $file
+  if { [llength $rows] == 0 } {
+    return [list error "the floorplan has no rows"]
   }
-  set master [$inst getMaster]
-  set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  lassign [lindex $rows 0] lx ly ux uy
+  foreach row $rows {
+    lassign $row row_lx row_ly row_ux row_uy
+    set lx [expr {min($lx, $row_lx)}]
+    set ly [expr {min($ly, $row_ly)}]
+    set ux [expr {max($ux, $row_ux)}]
+    set uy [expr {max($uy, $row_uy)}]
+  }
+  set core_area [expr {($ux - $lx) * ($uy - $ly) / ($units * $units)}]
+  return [list ok $cells $area $core_area]
 }
-set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
-set utilization [expr {$core_area > 0 ? 100.0 * $area / $core_area : 0}]
-if { [llength [$block getRows]] == 0 } {
-  fail utilization "the design has no rows"
-} elseif { abs($utilization - 45.0) > 1.0 } {
-  fail utilization [format "%.1f%% at the floorplan, not 45%% (cells, taps and macros over the core, %d later buffers left out)" $utilization $later]
+
+if { ![info exists ::env(FLOORPLAN_DEF)] || ![file readable $::env(FLOORPLAN_DEF)] } {
+  fail utilization "no readable floorplan DEF given in the environment variable FLOORPLAN_DEF"
+} else {
+  lassign [floorplan_use $::env(FLOORPLAN_DEF)] status cells_at_floorplan area core_area
+  if { $status ne "ok" } {
+    fail utilization $cells_at_floorplan
+  } else {
+    set utilization [expr {100.0 * $area / $core_area}]
+    if { abs($utilization - 45.0) > 1.0 } {
+      fail utilization [format "%.2f%% at the floorplan, not 45%% (%d cells, taps and macros, %.0f of %.0f um2)" \
+        $utilization $cells_at_floorplan $area $core_area]
+    }
+  }
 }
 set ratio [expr {($die_ux - $die_lx) / ($die_uy - $die_ly)}]
 if { abs($ratio - 1.5) > 0.001 } {
   fail utilization [format "the die is %.1f by %.1f um, not 3:2" [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}]]
 }
-pass utilization [format "%.1f%% at the floorplan on a 3:2 die of %.0f by %.0f um" $utilization [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}]]
+if { [info exists utilization] } {
+  pass utilization [format "%.2f%% at the floorplan (%d cells, taps and macros, %.0f of %.0f um2) on a 3:2 die of %.2f by %.2f um" \
+    $utilization $cells_at_floorplan $area $core_area [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}]]
+}
 
 # PIN SIDES
 set west_ux $core_lx
@@ -487,8 +536,38 @@ proc clock_port { net } {
   return ""
 }
 
+# Tells whether a net comes from the scan_en port through buffers.
+proc from_scan_enable { net } {
+  for { set depth 0 } { $depth < 32 && $net != "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] eq "scan_en" } {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![is_buffer [$driver getInst]] } {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Tells whether an instance is the AND gate with scan_en that ends a chain.
+proc enable_gate { inst } {
+  if { ![regexp {__and2_\d+$} [[$inst getMaster] getName]] } {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [from_scan_enable [$iterm getNet]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Returns the scan data pins and output ports that a net reaches through
-# buffers and inverters.
+# buffers, inverters and the closing AND gate.
 proc scan_loads { net } {
   set found {}
   set nets [list $net]
@@ -507,7 +586,7 @@ proc scan_loads { net } {
       set inst [$iterm getInst]
       if { [[$iterm getMTerm] getName] eq "SCD" } {
         lappend found [list flop $inst]
-      } elseif { [is_buffer $inst] } {
+      } elseif { [is_buffer $inst] || ([enable_gate $inst] && ![from_scan_enable $net]) } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
             lappend nets [$output getNet]

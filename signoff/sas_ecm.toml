@@ -3,10 +3,14 @@ design = "design.json"
 patience = 3
 related_clocks = [["core_clk", "axi_clk"]]
 
+[vars]
+layout = "build/flow/results/sky130hd/sas_ecm/base"
+netlist = "build/synth/sas_ecm.v"
+
 [files]
-synth = "build/synth/sas_ecm.v"
-def = "build/flow/results/sky130hd/sas_ecm/base/6_final.def"
-gds = "build/flow/results/sky130hd/sas_ecm/base/6_final.gds"
+synth = "$netlist"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
@@ -79,5 +83,3 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
-[power]
-workload = "test=workload"
