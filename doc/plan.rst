@@ -381,21 +381,21 @@ counting cells, taps and macros.
 ===========  =============================================  ==========
 Item         Basis                                          Area (um2)
 ===========  =============================================  ==========
-Cells        first synthesis, 50,323 cells                  441,700
-Scan         8,634 flops swapped to sdfxtp at 6.26 um2      54,000
-Taps         tapvpwrvgnd_1 as placed by the tap script      50,700
+Cells        synthesis at depth 4, 53,399 cells             483,975
+Scan         10,423 flops swapped from dfxtp to sdfxtp      65,206
+Ties         added by the fanout repair                     252
+Taps         42,387 tapvpwrvgnd_1 as the tap script places  53,035
 SRAMs        8 at 479.78 x 397.5 um                         1,525,700
-Total                                                       2,072,100
-Core at 45%                                                 4,604,700
+Total                                                       2,128,169
+Core at 45%                                                 4,729,169
 ===========  =============================================  ==========
 
 - The core is inset about 10 um from the die on each side, for pin access and
   the ends of the power straps.
-- A 3:2 die of 2,655 x 1,770 um gives a core of 2,634.4 x 1,746.2 um once it
-  is snapped to the site and row grid, 4,600,300 um2.
-- The netlist at depth 4 (53,399 cells, 483,975 um2 before the scan swap) fills
-  that core to 46.0% at the floorplan (Runs, 002), within a point of the
-  target. The outline is fixed at RTL freeze from the frozen netlist.
+- A 3:2 die of 2,691 x 1,794 um gives a core of 5,806 sites by 651 rows,
+  4,729,168 um2, once it is snapped to the site and row grid. The floorplan
+  then holds 45.00% (Runs, 008).
+- This is the outline of the frozen RTL (see Status).
 
 SRAM field
 ~~~~~~~~~~
@@ -408,8 +408,11 @@ each SRAM needs routing room on all four sides.
 - On the west side RMB0, RMB3 and RMB2 are pairs side by side in three rows,
   top to bottom, with 40 um between the SRAMs of a pair. That gap carries
   only control pins and is kept free of cells.
-- On the east side RMB1 is a column of two SRAMs beside the top two rows, with
-  their write edges facing each other.
+- On the east side RMB1 is a column of two SRAMs centred on the core's
+  height, with their write edges facing each other. Beside the top two rows it
+  left a band of 210 um over it, where the horizontal wires of phys 5 to 7
+  turn into the channel, and global routing overflowed most at its corner
+  (Runs, 004).
 - The pairs and the column are flush with the west and east core edges, so no
   short row without a tap is left beside them.
 - The rows are at least 60 um apart and take 3 x 397.5 + 2 x 60 = 1,312.5 um
@@ -436,8 +439,8 @@ decisions and credits.
   and congestion margin.
 - The width needed is 1,400 / (3.2 x 0.45) = 970 um, so the channel must stay
   about 1,000 um wide at every height.
-- The channel is 2,619.7 − (2 x 479.78 + 40) − 479.78 = 1,140 um between the
-  west pairs and the east column, a margin of about 170 um.
+- The channel is 1,191 um between the west pairs and the east column on the
+  frozen outline, a margin of about 220 um.
 - Four SRAMs across one row would leave about 620 um, so no horizontal cut may
   meet more than three SRAMs.
 
@@ -449,8 +452,8 @@ along one side of the channel.
 Bands and pins
 ~~~~~~~~~~~~~~
 
-The bands above and below the SRAM rows are (1,738.1 − 1,312.5) / 2 = 213 um
-high before the rows are snapped to the routing grid. Each band must stay at
+The bands above and below the SRAM rows are 221 um and 227 um high on the
+frozen outline, after the rows are snapped to the routing grid. Each band must stay at
 least 200 um for the west-edge pins below, and the floorplan script checks
 this after snapping.
 
@@ -546,3 +549,11 @@ The project's own scripts cover the scan shift through every chain, a
 four-state reset simulation, the cell-list audit, hold buffer area (under 8% of
 cell area), utilization, pin sides, keep-outs, macro orientation, chains and
 routing layers.
+
+Status
+------
+
+The RTL is frozen at tracker depth 4, with the outline above: a die of
+2,691 x 1,794 um (4,827,654 um2) and a core of 4,729,168 um2 at 45.00%
+starting utilization. From here on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
