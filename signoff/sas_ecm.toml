@@ -36,6 +36,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["phy_open_status[2]", "phy_open_status[5]", "phy_open_status[8]", "phy_open_status[11]", "phy_open_status[14]", "phy_open_status[17]", "phy_open_status[20]", "phy_open_status[23]", "phy_open_status[26]", "phy_open_status[29]", "phy_open_status[32]", "phy_open_status[35]", "phy_open_status[38]", "phy_open_status[41]", "phy_open_status[44]", "phy_open_status[47]", "s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "status codes stop at 3, so the top bit of each phy's status is always low; the slave answers only OKAY and SLVERR, whose low bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["phy_open_dest[0]", "phy_open_dest[17]", "phy_open_dest[34]", "phy_open_dest[51]", "phy_open_dest[68]", "phy_open_dest[85]", "phy_open_dest[102]", "phy_open_dest[119]", "phy_open_dest[136]", "phy_open_dest[153]", "phy_open_dest[170]", "phy_open_dest[187]", "phy_open_dest[204]", "phy_open_dest[221]", "phy_open_dest[238]", "phy_open_dest[255]"]
+reason = "a phy's own bit in its destination set is dropped from the eligible set, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every writable register field lies in the low half-word, and the map ignores address bits 1:0"
+
 [[timing.macro_pin]]
 name = ["*/addr0*", "*/addr1*", "*/wmask0*", "*/csb0", "*/csb1", "*/web0"]
 reason = "the SRAM view sets a 0.04 ns input slew limit that no cell of the kit meets; the constraints hold these pins to the design's limit"
