@@ -40,8 +40,47 @@ proc asynchronous { inst } {
   return 0
 }
 
-# Scan data pins and scan outputs that a net reaches through buffers and
-# inverters. Each element is {kind name inversion}.
+# Tells whether a net carries scan_en itself, not inverted, through buffers
+# and inverters.
+proc from_scan_enable { net } {
+  set inversion 0
+  for { set depth 0 } { $depth < 64 && $net != "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] eq "scan_en" } {
+        return [expr {!$inversion}]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return 0
+    }
+    set kind [pass_kind [[$driver getInst] getMaster]]
+    if { $kind eq "" } {
+      return 0
+    }
+    set inversion [expr {$inversion ^ ($kind eq "inverting")}]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Tells whether a load pin is the data input of the AND gate with scan_en
+# that ends a chain, which passes the bit on in shift mode.
+proc enable_gate_data { iterm } {
+  set inst [$iterm getInst]
+  if { ![regexp {__and2_\d+$} [[$inst getMaster] getName]] } {
+    return 0
+  }
+  foreach other [$inst getITerms] {
+    if { $other ne $iterm && [$other isInputSignal] && [from_scan_enable [$other getNet]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Scan data pins and scan outputs that a net reaches through buffers,
+# inverters and the closing AND gate. Each element is {kind name inversion}.
 proc scan_loads { net } {
   set found {}
   set queue [list [list $net 0]]
@@ -69,6 +108,9 @@ proc scan_loads { net } {
         continue
       }
       set kind [pass_kind [$inst getMaster]]
+      if { $kind eq "" && [enable_gate_data $iterm] } {
+        set kind buffer
+      }
       if { $kind eq "" } {
         continue
       }
