@@ -201,8 +201,13 @@ define copy_pin_shapes
 	$(PYTHON_EXE) flow/final_pins.py $(1)
 endef
 
+# The project's own checks of the same layout run first; a failure among them
+# does not stop the command's run, but fails the target.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	$(MAKE) --no-print-directory -k audit scan-shift reset-sim hold-area || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	exit $$status
 
 # CHECKS
 
