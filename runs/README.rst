@@ -19,4 +19,6 @@ Run    Date        Stage reached           WNS ns  TNS ns   Hold ns  Overflow  D
 008    2026-12-20  detailed placement      n/a     n/a      n/a      n/a       n/a    see record     die 2691 by 1794 um, 45.00% at floorplan
 009    2026-12-20  GDS                     n/a     n/a      n/a      n/a       0      see record     metal fill on the fill layers, LVS passes
 010    2026-12-20  global route            n/a     n/a      n/a      1,711     n/a    see record     layer adjustments: not kept
+011    2026-12-20  sign-off                +0.99   0.00     +0.12    4,149     0      712,954        first whole run: 19 checks pass, 11 fail
+012    2026-12-20  sign-off                -0.06   -0.06    met      4,173     n/a    767,587        RTL fix; 8 ns tree, hold buffers 9.30%
 =====  ==========  ======================  ======  =======  =======  ========  =====  =============  ==========================================
