@@ -42,5 +42,5 @@ project's own checks on this layout: scan shift through all eight chains
 (10,427 flops) and the four-state reset run passed; hold area failed at
 9.30%.
 
-DRC and LVS of this GDS had not finished when this record was written; on
-run 009's GDS both passed. The picture is routed.png in this folder.
+LVS of this GDS passed (10 of 10); its DRC had not finished when this record
+was written, and passed on run 009's GDS. The picture is routed.png here.
