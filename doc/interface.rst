@@ -68,6 +68,7 @@ phy_conn_valid           out  16      a connection was opened with this phy as d
 phy_conn_source          out  16x4    the connection's source phy
 phy_conn_rate            out  16x2    the connection's rate
 phy_close                in   16      the phy's link layer has closed or broken its connection, a pulse
+phy_break                out  16      the phy's partner was lost; the link layer must break the connection, a pulse
 =======================  ===  ======  =======================================================
 
 The OPEN fields are sampled in the cycle of ``phy_open_valid``. ``phy_link_rate``
@@ -172,8 +173,10 @@ decision round is then taken on one of the group's phys in its eligible set:
   the group's tracker is full it is answered RETRY.
 - Otherwise (every such phy is in a connection) it is answered RETRY.
 
-A loser stays outstanding and bids again in a later round, at the latest the
-second one after. The eligible set is formed again for every round, and a
+A loser stays outstanding and bids again in the next round. A bid that leaves
+on a round's edge (decided, voided, or cancelled because its phy is accepted as
+a destination) never takes a later round's place from a waiting bid of its
+group. The eligible set is formed again for every round, and a
 request whose set has become empty (its destinations disabled) is answered
 RETRY. The destination group chosen at capture is kept.
 
@@ -304,11 +307,17 @@ Ready and disable
 ``phy_ready[p]`` is high when the core is out of reset and the phy's enable bit
 is set. While it is low the block ignores every input of phy *p*
 (``phy_rx_valid``, ``phy_tx_credit``, ``phy_open_valid``, ``phy_close``) and
-keeps its ``phy_tx_valid``, ``phy_rx_credit``, ``phy_open_status_valid`` and
-``phy_conn_valid`` low. When it falls, the phy's outstanding OPEN is voided
+keeps its ``phy_tx_valid``, ``phy_rx_credit``, ``phy_open_status_valid``,
+``phy_conn_valid`` and ``phy_break`` low. When it falls, the phy's outstanding OPEN is voided
 without a status, a partial-pathway entry that names it is released, and its
-connection ends. Its partner is not told and stays connected to nothing until it
-closes. A decision taken on the edge at which the phy's ``phy_ready`` falls is
+connection ends. Its partner stays in the connection, connected to nothing,
+until it pulses ``phy_close``, and is told by one pulse of ``phy_break``: when
+``phy_ready[p]`` is first low in cycle *t* and its partner *q* is in the
+connection and has not pulsed ``phy_close`` in it up to cycle *t*,
+``phy_break[q]`` pulses in cycle *t*\ +1 (if ``phy_ready[q]`` is still high).
+The link layer of *q* then breaks the connection and pulses ``phy_close``. A
+phy is in a connection from the cycle of its ACCEPT or ``phy_conn_valid``
+pulse. A decision taken on the edge at which the phy's ``phy_ready`` falls is
 dropped when the phy is its source, and becomes RETRY when the phy was to be its
 destination. A rate-match buffer stays in use until the partner closes.
 
