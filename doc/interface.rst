@@ -242,7 +242,8 @@ Each group has a tracker of ``TRACKER_DEPTH`` entries (see ``ID``). An entry
 records a blocked request, its blocker (the phy with the OPEN outstanding), and
 a timer in microseconds. While the entry stands the blocked request stays
 outstanding but does not bid. The entry is released when the blocker's OPEN is
-answered or voided; the blocked request then bids again in the next round.
+answered or voided; the blocked request then bids again in the next round or
+the one after.
 
 When the timer reaches ``PP_TIMEOUT`` microseconds, the entry ends in pathway
 recovery. The blocked request and the blocker's request are compared by
@@ -317,9 +318,11 @@ connection and has not pulsed ``phy_close`` in it up to cycle *t*,
 ``phy_break[q]`` pulses in cycle *t*\ +1 (if ``phy_ready[q]`` is still high).
 The link layer of *q* then breaks the connection and pulses ``phy_close``. A
 phy is in a connection from the cycle of its ACCEPT or ``phy_conn_valid``
-pulse. A decision taken on the edge at which the phy's ``phy_ready`` falls is
-dropped when the phy is its source, and becomes RETRY when the phy was to be its
-destination. A rate-match buffer stays in use until the partner closes.
+pulse. An ACCEPT is given only if ``phy_ready`` of both phys is high in the
+cycle of the status and in the cycle before. Otherwise the decision is dropped
+without a status when the source's ``phy_ready`` was low, and is answered RETRY
+when only the destination's was. A rate-match buffer is released with the
+connection when a ``phy_ready`` falls, although the partner stays connected.
 
 Resets
 ------

@@ -211,6 +211,13 @@ destination group *g*.
   other three arbiters at phases 1 to 3 and is decided at home on the next
   phase-0 edge. All four homes therefore decide on the same edge, once every
   four cycles.
+- The home's best for a new circle cannot come from a group best registered
+  before the edge, because that still holds the bid that the token brings back
+  for its decision. The home registers its own group's bids and their pairwise
+  order in the cycle before, drops every bid that leaves on the edge (the
+  returning one, and any whose ``phy_ready`` falls), and starts the circle with
+  the best of the rest. This costs a 4:1 select of about 100 bits ahead of the
+  token register and no comparator.
 - In each cycle an arbiter registers its group's best bid for the token due
   next. It compares the four keys pairwise in parallel (six comparators),
   because a two-level tree does not fit the cycle.
@@ -241,7 +248,12 @@ Decisions
 - The up to four decisions of an edge are broadcast to all arbiters and
   trackers in the next cycle. Each arbiter removes those sources from its
   group bests and its token, and each tracker drops entries that name them,
-  before it compares or times again. These are the pipeline's only bypasses.
+  before it compares or times again. The sources of the returning tokens, and
+  phys whose ``phy_ready`` falls, are left out of the group bests registered
+  on the decision edge itself. These are the pipeline's only bypasses.
+- A request released from a tracker on a decision edge is not in the group
+  bests registered on that edge, so for two of the four tokens it enters the
+  circle after next (Interface, Partial pathways).
 
 Uncontended OPEN
 ~~~~~~~~~~~~~~~~
