@@ -81,7 +81,7 @@ reset-sim-test:
 	  RESET_SIM_DIR=$(CHECKS_DIR)/reset_sim_test > $(CHECKS_DIR)/reset_sim_test.log 2>&1 \
 	  && { echo "reset sim passed an RTL with a valid left out of reset"; exit 1; } || true
 	grep "^s_axi_bvalid is x in cycle 10" $(CHECKS_DIR)/reset_sim_test.log
-	grep "^reset sim rtl: 1 of 12 control outputs unknown after reset, failed" $(CHECKS_DIR)/reset_sim_test.log
+	grep "^reset sim rtl: 1 of 13 control outputs unknown after reset, failed" $(CHECKS_DIR)/reset_sim_test.log
 	grep "^reset sim: unknown or no verdict after reset on rtl" $(CHECKS_DIR)/reset_sim_test.log
 	@echo "reset sim test: the valid left out of reset was found, passed"
 

@@ -63,7 +63,7 @@ if { [llength $ports] == 0 } {
 # Each is checked in every cycle after reset, pt_out_valid from the third
 # cycle on, because it has no reset and follows pt_in_valid two cycles later.
 set controls {
-  phy_ready phy_rx_credit phy_tx_valid phy_open_status_valid phy_conn_valid
+  phy_ready phy_rx_credit phy_tx_valid phy_open_status_valid phy_conn_valid phy_break
   pt_out_valid s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid scan_out
 }
 set port_names [lmap port $ports {lindex $port 0}]
