@@ -33,6 +33,16 @@ Resets
   OPENs and streams until it rises.
 - Neither reset stops the pass-through bus.
 
+Lost partners
+-------------
+
+When software disables one phy of a connection, its partner stays in the
+connection and gets one ``phy_break`` pulse. The partner's link layer must then
+break the connection on its link (BREAK) and pulse ``phy_close``, because the
+partner is not idle, and takes no new connection, until it does. A link layer
+that ignores ``phy_break`` leaves its phy busy until its own timers close the
+connection.
+
 Credits
 -------
 

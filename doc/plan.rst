@@ -3,7 +3,7 @@ Plan
 
 sas_ecm switches the dword-pair streams of sixteen 6 Gb/s SAS phys and decides
 their OPEN requests. It is one flat level on sky130hd, clocked at 80 MHz, with
-53,399 standard cells after synthesis (planned at about 38,000) and eight
+55,641 standard cells after synthesis (planned at about 38,000) and eight
 sky130_sram_1kbyte_1rw1r_32x256_8 macros.
 The ports, registers and the behavior seen at them are given in Interface.
 Where this note and the block's requirements differ, the requirements hold.
@@ -569,3 +569,10 @@ The RTL is frozen at tracker depth 4, with the outline above: a die of
 2,691 x 1,794 um (4,827,654 um2) and a core of 4,729,168 um2 at 45.00%
 starting utilization. From here on an RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
+
+Three changes followed the freeze: the buffer's outputs at a connection's end
+(a failing bench run), ``phy_break`` (Design review, SR-3) and the circle start
+(SR-5). They add 2,308 cells and 56 registers, 1,704 of the cells in the four
+arbiters, for 55,641 cells and 10,485 registers (Runs, 014). The units table
+above keeps the figures of the first synthesis. The outline is unchanged, and
+the floorplan holds 45.36%.
