@@ -5,6 +5,55 @@
 repair_antennas -ratio_margin 30
 check_placement -verbose
 
+# CLOCK BUFFER INPUTS
+# Diodes and load gates may not stay on a clock net, and met4 has no layer
+# above it for a jumper, so a long met4 clock wire into a clkbuf_2 or clkbuf_4
+# was left breaking the rule after detailed routing. Each clock net that the
+# repair gave such cells gets its small clock buffers made clkbuf_8, whose
+# input gate is twice as large. Only those cells move in the legalization.
+set block [ord::get_db_block]
+set strong_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set protected_clocks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { $master eq "sky130_fd_sc_hd__diode_2" } {
+    set net [[$inst findITerm DIODE] getNet]
+  } elseif { [string match antload* [$inst getName]] } {
+    set net [[$inst findITerm A] getNet]
+  } else {
+    continue
+  }
+  if { $net ne "NULL" && [$net getSigType] eq "CLOCK" && [lsearch $protected_clocks $net] < 0 } {
+    lappend protected_clocks $net
+  }
+}
+set upsized {}
+foreach net $protected_clocks {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [regexp {__clkbuf_[24]$} [[$inst getMaster] getName]] } {
+      $inst swapMaster $strong_buffer
+      lappend upsized $inst
+    }
+  }
+}
+if { [llength $upsized] > 0 } {
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && [lsearch $upsized $inst] < 0 } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+utl::info FLW 953 "[llength $upsized] clock buffers on [llength $protected_clocks] clock nets with antenna cells made clkbuf_8"
+
 # OUTPUT PORT WIRES
 # The nets of output ports sat out the stage's repairs, so that hold cells went
 # ahead of the port buffers. They, and any hold cell or antenna repeater that
