@@ -21,4 +21,7 @@ Run    Date        Stage reached           WNS ns  TNS ns   Hold ns  Overflow  D
 010    2026-12-20  global route            n/a     n/a      n/a      1,711     n/a    see record     layer adjustments: not kept
 011    2026-12-20  sign-off                +0.99   0.00     +0.12    4,149     0      712,954        first whole run: 19 checks pass, 11 fail
 012    2026-12-20  sign-off                -0.06   -0.06    met      4,173     n/a    767,587        RTL fix; 8 ns tree, hold buffers 9.30%
+013    2026-12-20  GDS                     n/a     n/a      n/a      n/a       n/a    719,050        tree skew bound 0.5 ns, hold buffers 3.68%
+014    2026-12-20  sign-off                +0.37   0.00     +0.13    2,292     0      734,100        RTL of the second review; 28 pass, antenna fails
+015    2026-12-20  sign-off                +0.30   0.00     +0.12    2,292     0      735,185        clock buffer inputs made clkbuf_8 for antennas
 =====  ==========  ======================  ======  =======  =======  ========  =====  =============  ==========================================
