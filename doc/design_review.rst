@@ -203,3 +203,75 @@ matching describes the design that followed.
      - A register at the buffer input, beside the SRAMs, takes the pair one
        cycle later.
      - placed timing
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements found the cases below.
+Cases 1, 2, 4 and 6 were faults of the plan that the specification had
+already settled before this review. Cases 3 and 5 were faults of the design,
+and were fixed in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - The plan does not say whether one ``phy_close`` or two end a
+       connection. If the first close frees both phys, the late close of the
+       second phy ends a new connection that was accepted on it in between,
+       and on a rate-matched connection a CLOSE still in the buffer is lost.
+     - high
+     - Already in Interface, Closing. Both phys stay in the connection until
+       the second close, and the buffer is released only then.
+     - ``test=crossing`` (closes 20 cycles apart, direct and through a buffer)
+   * - SR-2
+     - A partial-pathway timeout that answers the blocker can hit a blocker
+       whose bid is live in a token again after its own entry was released.
+       The blocker then gets PATHWAY_BLOCKED and an ACCEPT for one OPEN.
+     - high
+     - Already in Interface, Partial pathways. A timeout answers only the
+       blocked request, which does not bid while its entry stands. If it
+       wins, its entry stays and its timer starts again.
+     - ``test=pathway`` (timeout swept over the blocker's release, 108 cases)
+   * - SR-3
+     - When one phy of a connection is disabled, its partner is told nothing
+       and waits for credits that cannot come, and the plan does not say
+       whether the partner is idle or busy.
+     - high
+     - New output ``phy_break``. The partner stays in the connection and
+       gets one ``phy_break`` pulse, and its link layer breaks the connection
+       and closes (Interface, Ready and disable). A rate-match buffer is
+       released at the fall, since nothing from it may reach the partner.
+     - model rule in every run, ``test=registers`` and ``test=crossing`` (disable cases)
+   * - SR-4
+     - Credits taken from the smaller free space let a source hold 8 credits
+       against 8 free queue entries. Eight pairs of two primitives each then
+       need 16 entries.
+     - high
+     - Already in the design. Every credit not yet used counts as two data
+       dwords and two entries (Plan, Credits).
+     - ``test=ratematch`` (pairs of kept primitives against withheld credits)
+   * - SR-5
+     - At a decision edge the home starts the next circle with the group best
+       registered the cycle before, which is the bid being decided. The
+       broadcast removes it, the token circles empty, and an older bid of the
+       same group loses a round to a younger bid of another group.
+     - medium
+     - The home starts the circle from its group's bids registered the cycle
+       before, less every bid that leaves on the edge (Plan, Arbitration
+       pipeline). A loser bids in the next round.
+     - ``test=contention`` (three bids for two idle phys, every capture phase)
+   * - SR-6
+     - A queue entry that counts data pairs cannot describe an odd number of
+       data dwords between two primitives, so a frame such as SOF, three data
+       dwords, EOF cannot be replayed.
+     - high
+     - Already in the design. Deletable primitives are dropped dword by
+       dword, and a run counts data dwords (Plan, Storage).
+     - ``test=ratematch`` (frames of 1, 3 and 5 data dwords, primitives inside frames)

@@ -175,8 +175,8 @@ decision round is then taken on one of the group's phys in its eligible set:
 
 A loser stays outstanding and bids again in the next round. A bid that leaves
 on a round's edge (decided, voided, or cancelled because its phy is accepted as
-a destination) never takes a later round's place from a waiting bid of its
-group. The eligible set is formed again for every round, and a
+a destination) never takes a later round's place from a waiting bid of the
+same source group for the same destination group. The eligible set is formed again for every round, and a
 request whose set has become empty (its destinations disabled) is answered
 RETRY. The destination group chosen at capture is kept.
 
@@ -251,7 +251,9 @@ recovery. The blocked request and the blocker's request are compared by
 going to the lower phy number. If the blocked request loses, it is answered
 PATHWAY_BLOCKED. If it wins, the entry stays and its timer starts again. So two
 phys that open each other both get entries, and the one of lower priority is
-answered PATHWAY_BLOCKED while the other goes on.
+answered PATHWAY_BLOCKED while the other goes on. When the timer expires in
+the round in which the blocker is answered, the recovery is still made, and a
+blocked request that loses it is answered PATHWAY_BLOCKED.
 
 Every release, recovery and tracker-full RETRY happens in a decision round.
 
@@ -298,7 +300,8 @@ Streams and credits
 - A phy must send pairs only against credits, so its partner's link layer must
   grant enough transmit credits to cover the round trip (see the integration
   notes).
-- A pair received from a phy with no connection is dropped and counted in
+- A pair received from a phy with no connection, or from a phy left connected
+  to nothing by its partner's falling ``phy_ready``, is dropped and counted in
   ``PHY_DROPS``.
 - Every port moves one pair per cycle in each direction, all sixteen at once.
 
