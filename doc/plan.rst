@@ -531,12 +531,18 @@ Run                  Checks
                      ``FIGURE open_cycles``
 ``test=contention``  all sixteen phys requesting at once, key order, equal wait times across a
                      tick, saturated wait time, token group kept, OPEN captured 0 to 3 cycles
-                     after its phy is accepted as a destination
+                     after its phy is accepted as a destination, a loser in the next round
 ``test=pathway``     blocked by an arbitrating phy, mutual OPENs, timeout and recovery, full
-                     tracker
+                     tracker, a timeout swept over its blocker's release
 ``test=ratematch``   mixed rates with interleaved primitives and short frames, compared dword
-                     for dword, two homes claiming one buffer on one edge
-``test=registers``   register map, counters, clears against counts, enables
+                     for dword, two homes claiming one buffer on one edge, kept primitives
+                     against withheld credits, odd data counts
+``test=registers``   register map, counters, clears against counts, enables, a connected phy
+                     disabled with ``phy_break`` to its partner
+``test=crossing``    OPENs captured around an accept on the same phy, decisions meeting a
+                     falling ``phy_ready``, closes 20 cycles apart, direct and rate-matched
+``test=saturate``    pairs without a connection and OPENs answered REJECT until
+                     ``PHY_DROPS`` and ``PHY_OPENS`` saturate
 ``test=core_reset``  core reset alone in mid-traffic, an OPEN and an AXI access in the first
                      cycle after
 ``test=axi_reset``   register interface reset alone in mid-traffic, an access in the first
@@ -555,7 +561,10 @@ requests collide:
   bypass above.
 
 The models leave out stream data, credits and counter values. Each
-counterexample they find becomes a bench case.
+counterexample they find becomes a bench case. The pipeline model keeps the
+first circle start, from the group best registered before the decision edge;
+the start without leaving bids (Design review, SR-5) is checked by the bench
+alone.
 
 The project's own scripts cover the scan shift through every chain, a
 four-state reset simulation, the cell-list audit, hold buffer area (under 8% of
