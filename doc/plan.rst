@@ -566,6 +566,17 @@ first circle start, from the group best registered before the decision edge;
 the start without leaving bids (Design review, SR-5) is checked by the bench
 alone.
 
+The bench has known gaps:
+
+- A write to ``PHY_ENABLE`` moves ``phy_ready`` on every other edge only, so a
+  fall exactly on a decision edge or a status edge is never produced at the
+  ports.
+- Buffer room is counted from the pins, later than the RTL sees it, so a
+  design that frees room earlier could be failed wrongly.
+- ``PHY_DROPS`` is not checked for a phy left connected to nothing.
+- A random run gives one or two ``phy_break`` pulses, so that output rests on
+  the directed cases.
+
 The project's own scripts cover the scan shift through every chain, a
 four-state reset simulation, the cell-list audit, hold buffer area (under 8% of
 cell area), utilization, pin sides, keep-outs, macro orientation, chains and
