@@ -533,7 +533,8 @@ Run                  Checks
                      tick, saturated wait time, token group kept, OPEN captured 0 to 3 cycles
                      after its phy is accepted as a destination, a loser in the next round
 ``test=pathway``     blocked by an arbitrating phy, mutual OPENs, timeout and recovery, full
-                     tracker, a timeout swept over its blocker's release
+                     tracker, a timeout swept over its blocker's release, every tracker's
+                     entries held by four blockers that end one at a time
 ``test=ratematch``   mixed rates with interleaved primitives and short frames, compared dword
                      for dword, two homes claiming one buffer on one edge, kept primitives
                      against withheld credits, odd data counts
