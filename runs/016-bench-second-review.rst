@@ -28,3 +28,17 @@ mutants on the same RTL. The survivor leaves one tracker entry's blocker
 unloaded at creation. An entry released early is hidden at the pins when its
 request is simply blocked again by its real blocker, so the tracker cases need
 a check in which each entry's end is seen.
+
+A new pathway case holds each tracker's four entries with four different
+blockers, all four phys of the home group, and ends the blockers one at a time
+in creation order or its reverse, over four rotations, for every group. Only
+the request behind the ended blocker may be answered, and it must be. Scratch
+copies of the RTL with an unloaded blocker in group 1 entry 3, group 0 entry
+2, group 2 entry 1 and group 3 entry 0 each failed it, for example::
+
+    ERROR cycle 7174: tracker 1 rotation 0 reversed, blocker phy 7 disabled: phy 2 behind it got no status
+
+The pathway run grew from about 1.7 s to 4.1 s, and the twelve runs take
+about 27 s together. With this case the sign-off command's run (build/bench7)
+passed bench, coverage (100% of lines and branches), gatesim, and mutants at
+30 of 30 and 20 of 20.
