@@ -312,9 +312,9 @@ Ready and disable
 is set. While it is low the block ignores every input of phy *p*
 (``phy_rx_valid``, ``phy_tx_credit``, ``phy_open_valid``, ``phy_close``) and
 keeps its ``phy_tx_valid``, ``phy_rx_credit``, ``phy_open_status_valid``,
-``phy_conn_valid`` and ``phy_break`` low. When it falls, the phy's outstanding OPEN is voided
-without a status, a partial-pathway entry that names it is released, and its
-connection ends. Its partner stays in the connection, connected to nothing,
+``phy_conn_valid`` and ``phy_break`` low. When it falls, the phy's outstanding
+OPEN is voided without a status, a partial-pathway entry that names it is
+released, and its connection ends. Its partner stays in the connection, connected to nothing,
 until it pulses ``phy_close``, and is told by one pulse of ``phy_break``: when
 ``phy_ready[p]`` is first low in cycle *t* and its partner *q* is in the
 connection and has not pulsed ``phy_close`` in it up to cycle *t*,
