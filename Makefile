@@ -30,6 +30,7 @@ STREAM_TECH := $(VIEW_DIR)/sky130hd.lyt
 FUNC_SDC := constraints/func.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_RUN_DIR := $(BUILD)/signoff/$(TOP)
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -52,12 +53,12 @@ FINAL_GDS := $(RESULTS)/6_final.gds
 include tools/tools.mk
 
 .PHONY: all ci cells views synth do-synth floorplan do-floorplan place do-place cts do-cts grt do-grt \
-	route do-route final do-final gds do-gds signoff audit audit-test \
+	route do-route final do-final gds do-gds signoff audit audit-placed audit-test \
 	floorplan-check floorplan-check-test equivalence early bench clean
 
 all: place
 
-ci: audit-test floorplan-check-test bench synth place audit floorplan-check early equivalence
+ci: audit-test floorplan-check-test clock-figures-test bench synth place audit-placed floorplan-check early equivalence
 
 # STAGES
 
@@ -81,8 +82,15 @@ cells: $(CELL_DIR)/approved.txt
 $(CELL_DIR)/approved.txt $(CELL_DIR)/dont_use.txt $(CELL_DIR)/dont_use.mk $(CELL_DIR)/dont_use.tcl &: scripts/cell_list.tcl
 	tclsh scripts/cell_list.tcl build $(CELL_DIR)
 
-audit: synth place
-	tclsh scripts/cell_list.tcl audit $(SYNTH_NETLIST) $(PLACED_DEF) $(wildcard $(RESULTS)/6_final.def)
+# Every stage's netlist, in flow order
+PLACED_STAGES = $(SYNTH_NETLIST) $(FLOORPLAN_DEF) $(PLACED_DEF)
+LAYOUT_STAGES = $(PLACED_STAGES) $(CTS_DB).def $(GRT_DB).def $(ROUTED_DB).def $(FINAL_DEF)
+
+audit-placed: synth place
+	tclsh scripts/cell_list.tcl audit $(PLACED_STAGES)
+
+audit: gds
+	tclsh scripts/cell_list.tcl audit $(LAYOUT_STAGES)
 
 # The case holds a 4-input mux, a 5-input gate and a data gate on the clock, each of which must be named
 audit-test: cells
@@ -164,10 +172,13 @@ do-cts:
 	$(FLOW_MAKE) $(notdir $(CTS_DB)).def
 
 grt: cts
-	$(call staged,grt,$(CTS_DB) $(BACKEND_SETTINGS) $(FUNC_SDC),,$(GRT_DB))
+	$(call staged,grt,$(CTS_DB) $(BACKEND_SETTINGS) $(FUNC_SDC),,$(GRT_DB).def)
+	tclsh scripts/cell_list.tcl audit -clocks "clk s_axi_aclk" $(GRT_DB).def
 
 do-grt:
+	rm -f $(GRT_DB).def
 	$(FLOW_MAKE) do-grt
+	$(FLOW_MAKE) $(notdir $(GRT_DB)).def
 
 route: grt
 	$(call staged,route,$(GRT_DB) $(BACKEND_SETTINGS),,$(ROUTED_DB).def)
@@ -202,11 +213,13 @@ define copy_pin_shapes
 endef
 
 # The project's own checks of the same layout run first; a failure among them
-# does not stop the command's run, but fails the target.
+# does not stop the command's run, but fails the target. The clock figures read
+# that run's extraction.
 signoff: gds
 	status=0; \
 	$(MAKE) --no-print-directory -k audit scan-shift reset-sim hold-area || status=1; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN_DIR) || status=1; \
+	$(MAKE) --no-print-directory clock-figures || status=1; \
 	exit $$status
 
 # CHECKS
@@ -229,11 +242,12 @@ equivalence: synth place
 	$(call write_reference,$(BUILD)/reference/$(TOP).v)
 	$(call run_equivalence,$(BUILD)/equivalence,$(BUILD)/reference/$(TOP).v,$(PLACED_NETLIST),$(SYNTH_DIR)/hints)
 
+# Partial runs keep their own folders, because every run empties its folder first
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
 clean:
 	rm -rf $(CELL_DIR) $(VIEW_DIR) $(SYNTH_DIR) $(FLOW_WORK) $(STAMP_DIR) $(BUILD)/checks \

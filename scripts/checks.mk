@@ -1,4 +1,5 @@
-.PHONY: scan-shift scan-shift-test reset-sim reset-sim-test hold-area hold-area-test
+.PHONY: scan-shift scan-shift-test reset-sim reset-sim-test hold-area hold-area-test clock-figures \
+	clock-figures-test
 
 CHECKS_DIR := $(BUILD)/checks_own
 
@@ -106,3 +107,33 @@ hold-area-test: views
 	grep "^hold area: 3 hold buffers, 30 of 304 um2 cell area, 9.88% (limit 8%), failed" \
 	  $(CHECKS_DIR)/hold_area_test.log
 	@echo "hold area test: the share over the limit was found, passed"
+
+# CLOCK FIGURES
+
+# Insertion delay and skew of both trees from the whole sign-off run's extraction,
+# one corner a session. The SRAM view is typical at both corners.
+CLOCK_FIGURES_DIR ?= $(CHECKS_DIR)/clock_figures
+FAST_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+clock-figures: views
+	rm -rf $(CLOCK_FIGURES_DIR) && mkdir -p $(CLOCK_FIGURES_DIR)
+	@status=0; \
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  lib=$$([ $$corner = ss_100C_1v60 ] && echo $(SLOW_LIB) || echo $(FAST_LIB)); \
+	  LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" LIBS="$$lib $(SRAM_LIB)" DEF=$(FINAL_DEF) \
+	    SPEF=$(SIGNOFF_RUN_DIR)/parasitics/$$corner.spef CORNER=$$corner \
+	    timeout 900 openroad -no_init -exit scripts/clock_figures.tcl > $(CLOCK_FIGURES_DIR)/$$corner.log 2>&1 || status=1; \
+	  grep -h "^clock figures" $(CLOCK_FIGURES_DIR)/$$corner.log || true; \
+	  grep -q "^clock figures $$corner: .*, passed$$" $(CLOCK_FIGURES_DIR)/$$corner.log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "clock figures: incomplete (see $(CLOCK_FIGURES_DIR)), failed"; exit 1; fi
+
+# Without the sign-off run's extraction the figures must not be given
+clock-figures-test: views
+	mkdir -p $(CHECKS_DIR)
+	$(MAKE) --no-print-directory clock-figures SIGNOFF_RUN_DIR=$(CHECKS_DIR)/no_signoff_run \
+	  CLOCK_FIGURES_DIR=$(CHECKS_DIR)/clock_figures_test > $(CHECKS_DIR)/clock_figures_test.log 2>&1 \
+	  && { echo "clock figures passed without parasitics"; exit 1; } || true
+	grep "^clock figures: .*/no_signoff_run/parasitics/ss_100C_1v60.spef is missing, failed" \
+	  $(CHECKS_DIR)/clock_figures_test.log
+	@echo "clock figures test: the missing extraction was named, passed"

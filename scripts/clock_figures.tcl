@@ -1,0 +1,103 @@
+proc fail {message} {
+  puts "clock figures: $message, failed"
+  exit 1
+}
+
+foreach name {LEFS LIBS DEF SPEF CORNER} {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    fail "$name is not set"
+  }
+}
+foreach file [concat $::env(LEFS) $::env(LIBS) $::env(DEF) $::env(SPEF)] {
+  if { ![file readable $file] } {
+    fail "$file is missing"
+  }
+}
+
+# LAYOUT AND PARASITICS
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_def $::env(DEF)
+read_spef $::env(SPEF)
+
+# CLOCKS
+# The trees are measured from the clock pins, without a driving cell at the ports
+create_clock -name core_clk -period 12.5 [get_ports clk]
+create_clock -name axi_clk -period 25.0 [get_ports s_axi_aclk]
+set_propagated_clock [all_clocks]
+
+# PORT REGISTERS
+# Registers that take an input port or feed an output port through logic alone.
+# Clocks, the asynchronous reset, the test controls and the scan ports reach
+# every register and are left out.
+set data_inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if { [regexp {^(phy|pt|s_axi)_} $name] && $name ne "s_axi_aclk" } {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if { [regexp {^(phy|pt|s_axi)_} [get_full_name $port]] } {
+    lappend data_outputs $port
+  }
+}
+if { [llength $data_inputs] == 0 || [llength $data_outputs] == 0 } {
+  fail "no data ports found in $::env(DEF)"
+}
+set port_cells {}
+foreach inst [concat \
+    [get_fanout -from $data_inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to $data_outputs -startpoints_only -only_cells -flat]] {
+  dict set port_cells [get_full_name $inst] 1
+}
+
+# ARRIVALS
+# Each register's rising clock arrival, taken midway between early and late
+set register_pins [all_registers -edge_triggered -clock_pins]
+if { [llength $register_pins] == 0 } {
+  fail "no register clock pins in $::env(DEF)"
+}
+set arrivals {}
+foreach pin $register_pins {
+  set inst [get_full_name [$pin instance]]
+  if { [get_property [$pin instance] is_macro] } {
+    continue
+  }
+  with_output_to_variable text [list report_arrival -digits 4 $pin]
+  if { ![regexp {\((core_clk|axi_clk) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late] } {
+    if { [regexp {\((core_clk|axi_clk) v\)} $text] } {
+      continue
+    }
+    fail "no rising arrival read at [get_full_name $pin]: [string trim $text]"
+  }
+  set time [expr { ($early + $late) / 2.0 }]
+  dict lappend arrivals $clock,all $time
+  if { [dict exists $port_cells $inst] } {
+    dict lappend arrivals $clock,port $time
+  }
+}
+
+# FIGURES
+set means {}
+foreach clock {core_clk axi_clk} {
+  foreach group {port all} {
+    if { ![dict exists $arrivals $clock,$group] } {
+      fail "$clock reaches no $group registers"
+    }
+    set times [dict get $arrivals $clock,$group]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+    dict set means $clock,$group $mean
+    puts [format "clock figures %s: %s at %d %s registers, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
+      $::env(CORNER) $clock [llength $times] $group $low $high $mean [expr { $high - $low }]]
+  }
+}
+puts [format "clock figures %s: mean arrival at the port registers, axi_clk less core_clk, %.3f ns, passed" \
+  $::env(CORNER) [expr { [dict get $means axi_clk,port] - [dict get $means core_clk,port] }]]
