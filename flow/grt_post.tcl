@@ -10,10 +10,13 @@ check_placement -verbose
 # above it for a jumper, so a long met4 clock wire into a clkbuf_2 or clkbuf_4
 # was left breaking the rule after detailed routing. Each clock net that the
 # repair gave such cells gets its small clock buffers made clkbuf_8, whose
-# input gate is twice as large. Only those cells move in the legalization.
+# input gate is twice as large, and loses those cells here, so that no stage's
+# netlist has them on a clock net. Only the resized cells move in the
+# legalization.
 set block [ord::get_db_block]
 set strong_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set protected_clocks {}
+set clock_antenna_cells {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { $master eq "sky130_fd_sc_hd__diode_2" } {
@@ -23,8 +26,11 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  if { $net ne "NULL" && [$net getSigType] eq "CLOCK" && [lsearch $protected_clocks $net] < 0 } {
-    lappend protected_clocks $net
+  if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+    lappend clock_antenna_cells $inst
+    if { [lsearch $protected_clocks $net] < 0 } {
+      lappend protected_clocks $net
+    }
   }
 }
 set upsized {}
@@ -32,12 +38,18 @@ foreach net $protected_clocks {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if { [$iterm isInputSignal] && [regexp {__clkbuf_[24]$} [[$inst getMaster] getName]] } {
-      $inst swapMaster $strong_buffer
       lappend upsized $inst
     }
   }
 }
-if { [llength $upsized] > 0 } {
+if { [llength $clock_antenna_cells] > 0 } {
+  global_route -start_incremental
+  foreach inst $clock_antenna_cells {
+    odb::dbInst_destroy $inst
+  }
+  foreach inst $upsized {
+    $inst swapMaster $strong_buffer
+  }
   set held {}
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] eq "PLACED" && [lsearch $upsized $inst] < 0 } {
@@ -45,14 +57,13 @@ if { [llength $upsized] > 0 } {
       lappend held $inst
     }
   }
-  global_route -start_incremental
   detailed_placement
   global_route -end_incremental
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
 }
-utl::info FLW 953 "[llength $upsized] clock buffers on [llength $protected_clocks] clock nets with antenna cells made clkbuf_8"
+utl::info FLW 953 "[llength $upsized] clock buffers on [llength $protected_clocks] clock nets with antenna cells made clkbuf_8, [llength $clock_antenna_cells] antenna cells taken off"
 
 # OUTPUT PORT WIRES
 # The nets of output ports sat out the stage's repairs, so that hold cells went
