@@ -49,6 +49,7 @@ type
     blocked: Phy;
     blocker: Phy;
     expired: boolean;
+    gone: boolean;                      -- blocker's OPEN ended since the entry was made
   end;
 
   Kind: enum { NO_DECISION, GRANT, REFUSE, BLOCK };
@@ -57,7 +58,6 @@ type
     source: Phy;
     other: Phy;                         -- destination of a grant, blocker of a block
   end;
-  Recovery: enum { NO_RECOVERY, RECOVER_BLOCKED, RECOVER_RELEASE };
 
   Statuses: array [Phy] of Status;
   Requests: array [Phy] of Request;
@@ -72,7 +72,8 @@ var
   best: array [Group] of PhyOrNone;     -- group best at each arbiter for the token there now
   token: array [Group] of PhyOrNone;    -- bid carried by each group's token into this cycle
   decision: array [Group] of Decision;  -- broadcast, valid in the cycle after ring phase 0
-  recovery: array [Group] of array [Slot] of Recovery;
+  own: array [Group] of PhySet;         -- bids for the own token, registered before the decision edge
+  pathway: PhySet;                      -- pathway recovery lost at the last edge
   tracker: array [Group] of array [Slot] of Entry;
   buffer_user: array [Phy] of boolean;  -- phys attached to the group 0 rate-match buffer
   out_status: array [Phy] of Status;
@@ -82,6 +83,10 @@ var
   falling: PhyOrNone;                   -- PHY_ENABLE cleared, phy_ready falls at the next edge
   falls_left: 0..1;
   link: array [Phy] of Link;
+
+  -- release round check
+  released: PhySet;                     -- released at the last decision edge, due in the next round
+  spoiled: array [Group] of boolean;    -- a bid carried in this circle was voided
 
 -- FIXED PROPERTIES
 function group_of(p: Phy): Group;
@@ -140,9 +145,48 @@ begin
 end;
 
 -- HELPERS
+function granted_destination(p: Phy): boolean;
+begin
+  return exists h: Group do decision[h].kind = GRANT & decision[h].other = p end;
+end;
+
+-- An OPEN is pending from its capture up to and including its status cycle.
+function pending(p: Phy): boolean;
+begin
+  return ingress[p].valid | request[p].stage != NONE | out_status[p] != NO_STATUS;
+end;
+
 function idle(p: Phy): boolean;
 begin
-  return ready[p] & connection[p].role = NO_ROLE & request[p].stage = NONE;
+  return ready[p] & connection[p].role = NO_ROLE & !pending(p) & !granted_destination(p);
+end;
+
+function outstanding(p: Phy): boolean;
+begin
+  return ready[p] & pending(p);
+end;
+
+-- The pending flag of a phy stays up for one cycle after its phy_ready falls.
+function blocker_done(p: Phy): boolean;
+begin
+  return out_status[p] != NO_STATUS | (!pending(p) & !voided[p]);
+end;
+
+function decided(p: Phy): boolean;
+begin
+  return exists h: Group do decision[h].kind != NO_DECISION & decision[h].source = p end;
+end;
+
+-- a bid that an arbiter may still carry or offer
+function live(p: PhyOrNone): boolean;
+begin
+  if p = PHYS then return false; end;
+  return ready[p] & request[p].stage = BIDDING & !decided(p);
+end;
+
+function returning(p: Phy): boolean;
+begin
+  return exists g: Group do token[g] = p end;
 end;
 
 function eligible(s: Phy; dest: PhySet): PhySet;
@@ -177,16 +221,50 @@ begin
   error "empty eligible set";
 end;
 
-function granted_destination(p: Phy): boolean;
-begin
-  return exists h: Group do decision[h].kind = GRANT & decision[h].other = p end;
-end;
-
 -- an ingress OPEN that will arbitrate from the next cycle
 function passes(p: Phy): boolean;
 begin
   return ingress[p].valid & !granted_destination(p) & connection[p].role = NO_ROLE
          & !empty(eligible(p, ingress[p].dest));
+end;
+
+-- bids of arbiter a's phys for token g, less a phy whose phy_ready falls
+function bids_for(a: Group; g: Group): PhySet;
+var c: PhySet;
+begin
+  for p: Phy do
+    c[p] := false;
+    if group_of(p) = a & falling != p then
+      if live(p) then
+        c[p] := request[p].group = g;
+      elsif passes(p) then
+        c[p] := choose_group(eligible(p, ingress[p].dest)) = g;
+      end;
+    end;
+  end;
+  return c;
+end;
+
+function best_of(c: PhySet): PhyOrNone;
+var v: PhyOrNone;
+begin
+  v := PHYS;
+  for p: Phy do
+    if c[p] then v := better(v, p); end;
+  end;
+  return v;
+end;
+
+-- The home starts a circle from its own bids of the cycle before, less every
+-- bid leaving on the edge.
+function circle_start(g: Group): PhyOrNone;
+var c: PhySet;
+begin
+  c := own[g];
+  for p: Phy do
+    if returning(p) | falling = p then c[p] := false; end;
+  end;
+  return best_of(c);
 end;
 
 function valid_action(p: Phy; a: Action): boolean;
@@ -200,7 +278,7 @@ begin
 end;
 
 -- Each phy has two routes: phy 0 to phy 2 or to all others, phy 1 to phy 2 or
--- 3, phy 2 to phy 0 or 3, phy 3 to phy 0 or 2.
+-- 0, phy 2 to phy 0 or 3, phy 3 to phy 0 or 2.
 function open_dest(p: Phy; a: Action): PhySet;
 var e: PhySet;
 begin
@@ -209,7 +287,7 @@ begin
   case 0:
     if a = OPEN_FIRST then e[2] := true; else e[1] := true; e[2] := true; e[3] := true; end;
   case 1:
-    if a = OPEN_FIRST then e[2] := true; else e[3] := true; end;
+    if a = OPEN_FIRST then e[2] := true; else e[0] := true; end;
   case 2:
     if a = OPEN_FIRST then e[0] := true; else e[3] := true; end;
   else
@@ -247,14 +325,13 @@ begin
 end;
 
 -- NEXT-STATE HELPERS
-procedure give(var status: Statuses; var next: Requests; var answered: PhySet; p: Phy; x: Status);
+procedure give(var status: Statuses; var next: Requests; p: Phy; x: Status);
 begin
   assert status[p] = NO_STATUS "two statuses in one cycle";
   status[p] := x;
   next[p].stage := NONE;
   undefine next[p].dest;
   undefine next[p].group;
-  answered[p] := true;
 end;
 
 procedure drop_connection(var next: Connections; var users: PhySet; p: Phy);
@@ -271,6 +348,7 @@ begin
   undefine next[h][i].blocked;
   undefine next[h][i].blocker;
   undefine next[h][i].expired;
+  undefine next[h][i].gone;
 end;
 
 function is_open(a: Action): boolean;
@@ -284,23 +362,25 @@ ruleset a0: Action; a1: Action; a2: Action; a3: Action do
     valid_action(0, a0) & valid_action(1, a1) & valid_action(2, a2) & valid_action(3, a3)
   ==>
   var act: array [Phy] of Action;
-      masked: PhySet;
-      answered: PhySet;
       n_ingress: array [Phy] of Ingress;
       n_request: Requests;
       n_connection: Connections;
       n_best: array [Group] of PhyOrNone;
+      n_own: array [Group] of PhySet;
       n_token: array [Group] of PhyOrNone;
       n_decision: array [Group] of Decision;
-      n_recovery: array [Group] of array [Slot] of Recovery;
+      n_pathway: PhySet;
       n_tracker: Trackers;
       n_buffer: PhySet;
       n_status: Statuses;
       n_conn: array [Phy] of boolean;
       n_ready: PhySet;
       n_voided: PhySet;
+      n_released: PhySet;
+      n_spoiled: array [Group] of boolean;
       chosen: PhySet;
       claimed: boolean;
+      exempt: boolean;
       s: PhyOrNone;
       d: PhyOrNone;
       b: PhyOrNone;
@@ -309,6 +389,7 @@ ruleset a0: Action; a1: Action; a2: Action; a3: Action do
       v: PhyOrNone;
       g2: Group;
       e: PhySet;
+      c: PhySet;
 
   begin
     act[0] := a0;
@@ -335,84 +416,68 @@ ruleset a0: Action; a1: Action; a2: Action; a3: Action do
     n_tracker := tracker;
     n_buffer := buffer_user;
     n_ready := ready;
+    n_spoiled := spoiled;
     for p: Phy do
       n_ingress[p].valid := false;
       undefine n_ingress[p].dest;
       n_status[p] := NO_STATUS;
       n_conn[p] := false;
-      masked[p] := voided[p];
       n_voided[p] := false;
+      n_pathway[p] := false;
+      n_released[p] := released[p] & phase != 0;
     end;
     for h: Group do
       n_decision[h].kind := NO_DECISION;
       undefine n_decision[h].source;
       undefine n_decision[h].other;
-      for i: Slot do n_recovery[h][i] := NO_RECOVERY; end;
     end;
 
     -- DECISION BROADCAST
-    -- A phy whose phy_ready fell at the last edge is masked like a decided
-    -- source, because its bid can still be in a group best or a token. A
-    -- decision made on that same edge is dropped for a voided source, and a
-    -- grant to a voided destination becomes RETRY.
-    for p: Phy do
-      answered[p] := voided[p];
-    end;
+    -- A decision made on the edge at which its source's phy_ready fell is
+    -- dropped, and a grant to a destination that fell then becomes RETRY.
     for h: Group do
       if decision[h].kind != NO_DECISION then
         s := decision[h].source;
-        masked[s] := true;
-        if decision[h].kind = GRANT then
-          d := decision[h].other;
-          masked[d] := true;
+        if !voided[s] then
+          switch decision[h].kind
+          case GRANT:
+            d := decision[h].other;
+            if voided[d] then
+              give(n_status, n_request, s, RETRY);
+            else
+              assert connection[s].role = NO_ROLE & connection[d].role = NO_ROLE "phy in two connections";
+              assert request[d].stage = NONE "destination with an OPEN arbitrating";
+              give(n_status, n_request, s, ACCEPT);
+              n_conn[d] := true;
+              n_connection[s].role := SOURCE;
+              n_connection[s].partner := d;
+              n_connection[s].closed := false;
+              n_connection[d].role := DESTINATION;
+              n_connection[d].partner := s;
+              n_connection[d].closed := false;
+              if needs_buffer(s, d) then
+                assert !exists p: Phy do buffer_user[p] end "rate-match buffer claimed twice";
+                n_buffer[s] := true;
+                n_buffer[d] := true;
+              end;
+            end;
+          case REFUSE:
+            give(n_status, n_request, s, RETRY);
+          case BLOCK:
+            assert !n_tracker[h][0].valid "tracker overflow";
+            n_request[s].stage := BLOCKED;
+            n_tracker[h][0].valid := true;
+            n_tracker[h][0].blocked := s;
+            n_tracker[h][0].blocker := decision[h].other;
+            n_tracker[h][0].expired := false;
+            n_tracker[h][0].gone := blocker_done(decision[h].other);
+          end;
         end;
       end;
-      if decision[h].kind != NO_DECISION & !voided[s] then
-        switch decision[h].kind
-        case GRANT:
-          if voided[d] then
-            give(n_status, n_request, answered, s, RETRY);
-          else
-            assert connection[s].role = NO_ROLE & connection[d].role = NO_ROLE "phy in two connections";
-            give(n_status, n_request, answered, s, ACCEPT);
-            n_conn[d] := true;
-            n_connection[s].role := SOURCE;
-            n_connection[s].partner := d;
-            n_connection[s].closed := false;
-            n_connection[d].role := DESTINATION;
-            n_connection[d].partner := s;
-            n_connection[d].closed := false;
-            if needs_buffer(s, d) then
-              assert !exists p: Phy do buffer_user[p] end "rate-match buffer claimed twice";
-              n_buffer[s] := true;
-              n_buffer[d] := true;
-            end;
-            if request[d].stage != NONE then
-              give(n_status, n_request, answered, d, RETRY);
-            end;
-          end;
-        case REFUSE:
-          give(n_status, n_request, answered, s, RETRY);
-        case BLOCK:
-          assert !n_tracker[h][0].valid "tracker overflow";
-          n_request[s].stage := BLOCKED;
-          n_tracker[h][0].valid := true;
-          n_tracker[h][0].blocked := s;
-          n_tracker[h][0].blocker := decision[h].other;
-          n_tracker[h][0].expired := false;
-        end;
-      end;
-      for i: Slot do
-        if recovery[h][i] != NO_RECOVERY & tracker[h][i].valid then
-          s := tracker[h][i].blocked;
-          if recovery[h][i] = RECOVER_BLOCKED then
-            masked[s] := true;
-            give(n_status, n_request, answered, s, PATHWAY_BLOCKED);
-          else
-            n_request[s].stage := BIDDING;
-          end;
-          drop_entry(n_tracker, h, i);
-        end;
+    end;
+    for p: Phy do
+      if pathway[p] then
+        give(n_status, n_request, p, PATHWAY_BLOCKED);
       end;
     end;
 
@@ -424,9 +489,9 @@ ruleset a0: Action; a1: Action; a2: Action; a3: Action do
         e := eligible(p, ingress[p].dest);
         assert request[p].stage = NONE "OPEN while one is outstanding";
         if granted_destination(p) | connection[p].role != NO_ROLE then
-          give(n_status, n_request, answered, p, RETRY);
+          give(n_status, n_request, p, RETRY);
         elsif empty(e) then
-          give(n_status, n_request, answered, p, REJECT);
+          give(n_status, n_request, p, REJECT);
         else
           n_request[p].stage := BIDDING;
           n_request[p].dest := e;
@@ -441,15 +506,28 @@ ruleset a0: Action; a1: Action; a2: Action; a3: Action do
       end;
     end;
 
-    -- TRACKER RELEASE
+    -- TRACKERS
+    -- Entries end only at a decision edge. A released request is not in the
+    -- group bests registered on that edge, so a token that reaches its
+    -- arbiter in phase 0 or 1 takes it only in the round after next.
     for h: Group do
       for i: Slot do
-        if n_tracker[h][i].valid then
-          if answered[n_tracker[h][i].blocked] then
-            drop_entry(n_tracker, h, i);
-          elsif answered[n_tracker[h][i].blocker] then
-            n_request[n_tracker[h][i].blocked].stage := BIDDING;
-            drop_entry(n_tracker, h, i);
+        if tracker[h][i].valid then
+          n_tracker[h][i].gone := tracker[h][i].gone | blocker_done(tracker[h][i].blocker);
+          if phase = 0 then
+            s := tracker[h][i].blocked;
+            if n_tracker[h][i].gone then
+              n_request[s].stage := BIDDING;
+              n_released[s] := (position(group_of(s)) + GROUPS - position(request[s].group)) % GROUPS >= 2;
+              drop_entry(n_tracker, h, i);
+            elsif tracker[h][i].expired then
+              if outranks(tracker[h][i].blocker, s) then
+                n_pathway[s] := true;
+                drop_entry(n_tracker, h, i);
+              else
+                n_tracker[h][i].expired := false;
+              end;
+            end;
           end;
         end;
       end;
@@ -479,6 +557,8 @@ ruleset a0: Action; a1: Action; a2: Action; a3: Action do
     end;
 
     -- PHY_READY FALLS
+    -- An entry that names the phy as blocker is released at a decision edge
+    -- once the phy's OPEN has ended.
     for p: Phy do
       if falling = p then
         n_ready[p] := false;
@@ -488,13 +568,11 @@ ruleset a0: Action; a1: Action; a2: Action; a3: Action do
         n_request[p].stage := NONE;
         undefine n_request[p].dest;
         undefine n_request[p].group;
+        n_pathway[p] := false;
         for h: Group do
           for i: Slot do
             if n_tracker[h][i].valid then
               if n_tracker[h][i].blocked = p then
-                drop_entry(n_tracker, h, i);
-              elsif n_tracker[h][i].blocker = p then
-                n_request[n_tracker[h][i].blocked].stage := BIDDING;
                 drop_entry(n_tracker, h, i);
               end;
             end;
@@ -516,25 +594,43 @@ ruleset a0: Action; a1: Action; a2: Action; a3: Action do
         undefine link[p].since_conn;
       end;
     end;
-    falling := PHYS;
 
     -- RING
-    -- At ring phase 0 every token is at home: its bid is decided and the home
-    -- loads its own group best to start the next circle.
+    -- At ring phase 0 every token is at home, where its bid is decided and a
+    -- new circle starts.
     for h: Group do
       chosen[h] := false;
     end;
     claimed := exists p: Phy do buffer_user[p] end;
     for g: Group do
+      -- Only a phy_ready fall may take a bid out of a token once it is in.
+      -- Bids that leave on an edge never reach the tokens or group bests
+      -- registered on it.
       t := token[g];
-      if t != PHYS then if masked[t] then t := PHYS; end; end;
-      v := best[holder(g, phase)];
-      if v != PHYS then if masked[v] then v := PHYS; end; end;
+      exempt := false;
+      if t != PHYS then
+        if !live(t) then
+          assert !ready[t] "token carries a bid that left on an earlier edge";
+          exempt := true;
+          t := PHYS;
+        end;
+      end;
 
       if phase != 0 then
+        v := best[holder(g, phase)];
+        if v != PHYS then
+          assert live(v) "group best holds a bid that left on an earlier edge";
+        end;
         n_token[g] := better(t, v);
+        n_spoiled[g] := spoiled[g] | exempt;
       else
-        n_token[g] := v;
+        n_token[g] := circle_start(g);
+        for p: Phy do
+          if live(p) & group_of(p) = g & request[p].group = g & !returning(p) & falling != p then
+            assert n_token[g] != PHYS & better(n_token[g], p) = n_token[g]
+              "circle start passes over a bid of the home's group";
+          end;
+        end;
         s := t;
         if s != PHYS then
           assert request[s].stage = BIDDING & request[s].group = g "decided bid has no live request";
@@ -543,7 +639,7 @@ ruleset a0: Action; a1: Action; a2: Action; a3: Action do
           for p: Phy do
             if request[s].dest[p] & group_of(p) = g then
               if d = PHYS & idle(p) & !chosen[p] then d := p; end;
-              if b = PHYS & request[p].stage != NONE then b := p; end;
+              if b = PHYS & outstanding(p) then b := p; end;
             end;
           end;
           n_decision[g].source := s;
@@ -566,32 +662,35 @@ ruleset a0: Action; a1: Action; a2: Action; a3: Action do
           end;
         end;
 
-        for i: Slot do
-          if tracker[g][i].valid & tracker[g][i].expired then
-            if outranks(tracker[g][i].blocker, tracker[g][i].blocked) then
-              n_recovery[g][i] := RECOVER_BLOCKED;
-            else
-              n_recovery[g][i] := RECOVER_RELEASE;
-            end;
+        -- A bid voided in the circle may have carried the token past a
+        -- released request, so that round is not checked.
+        exempt := exempt | spoiled[g];
+        for p: Phy do
+          if live(p) & request[p].group = g & released[p] & !exempt then
+            assert s != PHYS & better(s, p) = s "released request missed its round";
           end;
         end;
+        n_spoiled[g] := false;
       end;
     end;
 
     -- GROUP BEST FOR THE NEXT TOKEN
+    -- Bids leaving on the edge are left out: a phy whose phy_ready falls, and
+    -- on the decision edge every bid coming home.
     for a: Group do
       g2 := visitor(a, (phase + 1) % GROUPS);
-      v := PHYS;
-      for p: Phy do
-        if group_of(p) = a & !masked[p] then
-          if request[p].stage = BIDDING & request[p].group = g2 then
-            v := better(v, p);
-          elsif passes(p) then
-            if choose_group(eligible(p, ingress[p].dest)) = g2 then v := better(v, p); end;
-          end;
+      c := bids_for(a, g2);
+      if phase = 0 then
+        for p: Phy do
+          if returning(p) then c[p] := false; end;
         end;
       end;
-      n_best[a] := v;
+      n_best[a] := best_of(c);
+      if phase = GROUPS - 1 then
+        n_own[a] := c;
+      else
+        undefine n_own[a];
+      end;
     end;
 
     -- BENCH COUNTERS
@@ -603,8 +702,8 @@ ruleset a0: Action; a1: Action; a2: Action; a3: Action do
         if exists r: Phy do r != p
              & ((n_request[r].stage != NONE
                  & (n_request[r].group = g2 | (n_request[p].dest[r] & group_of(r) = g2)))
-                | (passes(r) & (choose_group(eligible(r, ingress[r].dest)) = g2
-                                | (n_request[p].dest[r] & group_of(r) = g2)))) end then
+                | (ingress[r].valid & n_request[p].dest[r] & group_of(r) = g2)
+                | (passes(r) & choose_group(eligible(r, ingress[r].dest)) = g2)) end then
           link[p].uncontended := false;
           undefine link[p].age;
         end;
@@ -619,19 +718,27 @@ ruleset a0: Action; a1: Action; a2: Action; a3: Action do
       end;
     end;
 
+    for p: Phy do
+      if n_request[p].stage != BIDDING then n_released[p] := false; end;
+    end;
+
+    falling := PHYS;
     ingress := n_ingress;
     request := n_request;
     connection := n_connection;
     best := n_best;
+    own := n_own;
     token := n_token;
     decision := n_decision;
-    recovery := n_recovery;
+    pathway := n_pathway;
     tracker := n_tracker;
     buffer_user := n_buffer;
     out_status := n_status;
     out_conn := n_conn;
     ready := n_ready;
     voided := n_voided;
+    released := n_released;
+    spoiled := n_spoiled;
     phase := (phase + 1) % GROUPS;
   end;
 end;
@@ -656,8 +763,10 @@ ruleset p: Phy do
     falling := p;
   end;
 
+  -- PHY_ENABLE is written from the half-rate register clock, so phy_ready
+  -- stays low for two cycles at least.
   rule "phy_ready rises"
-    !ready[p]
+    !ready[p] & !voided[p]
   ==>
   begin
     ready[p] := true;
@@ -684,6 +793,8 @@ startstate
       out_conn[p] := false;
       ready[p] := true;
       voided[p] := false;
+      pathway[p] := false;
+      released[p] := false;
       link[p].opening := false;
       link[p].role := NO_ROLE;
       link[p].down := false;
@@ -694,15 +805,17 @@ startstate
     for g: Group do
       best[g] := PHYS;
       token[g] := PHYS;
+      spoiled[g] := false;
+      for p: Phy do own[g][p] := false; end;
       decision[g].kind := NO_DECISION;
       undefine decision[g].source;
       undefine decision[g].other;
       for i: Slot do
-        recovery[g][i] := NO_RECOVERY;
         tracker[g][i].valid := false;
         undefine tracker[g][i].blocked;
         undefine tracker[g][i].blocker;
         undefine tracker[g][i].expired;
+        undefine tracker[g][i].gone;
       end;
     end;
     falls_left := 1;
@@ -739,3 +852,9 @@ cover "two phys blocking each other"
 
 cover "four homes decide on one edge"
   decision[0].kind != NO_DECISION & decision[1].kind != NO_DECISION & decision[2].kind != NO_DECISION;
+
+cover "circle starts with the home's next bid"
+  phase = 0 & exists g: Group do circle_start(g) != PHYS & circle_start(g) != best[g] end;
+
+cover "released request due in the next round"
+  exists p: Phy do released[p] end;
