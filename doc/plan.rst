@@ -558,14 +558,14 @@ requests collide:
   recovery), in which an unexpected message is an error. It checks that no phy
   is granted twice, each OPEN is answered once and nothing deadlocks.
 - The ring and grant pipeline model, cycle by cycle, with the real phases, the
-  ingress register, the tokens, group bests and trackers, and only the broadcast
-  bypass above.
+  ingress register, the tokens, group bests and trackers, and only the bypasses
+  above. It checks that a home starts each circle with the best of its group's
+  bids that stay over the decision edge (Design review, SR-5), that no token or
+  group best carries a bid that has left, and that a request released from a
+  tracker bids in the round that Interface, Partial pathways gives.
 
 The models leave out stream data, credits and counter values. Each
-counterexample they find becomes a bench case. The pipeline model keeps the
-first circle start, from the group best registered before the decision edge;
-the start without leaving bids (Design review, SR-5) is checked by the bench
-alone.
+counterexample they find becomes a bench case.
 
 The bench has known gaps:
 
