@@ -89,3 +89,11 @@ simulate = timeout $(SIM_TIMEOUT_S) $(POPPY) sim --threads $(SIM_THREADS) --buil
 	--timescale 1ns/1ps -nospecify -DFUNCTIONAL -DUNIT_DELAY= \
 	-v $(SIM_CELL_MODELS)/primitives.v -v $(SIM_CELL_MODELS)/sky130_fd_sc_hd.v -v $(SIM_MACRO_MODEL) \
 	--top $(2) $(3) > $(1) 2>&1
+
+# HAND-OFF VIEWS
+
+# The router writes the abstract, the netlists, the timing models and the SDC: $(1) script, $(2) log.
+# It reads the DEF that sign-off judged, in place of its own database.
+define write_views
+	$(LAYPNR) -threads $(HANDOFF_THREADS) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
