@@ -254,6 +254,75 @@ picture:
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 	convert $(BUILD)/picture.png -resize 700x -colors 64 $(PICTURE)
 
+# HAND-OFF VIEWS
+
+# The views come from the layout that the whole sign-off judged, and its parasitics from the run's
+# own extraction. Timing reads the kit's SRAM view, as sign-off does.
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_VERDICTS ?= PASS
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
+HANDOFF_MODES := func shift
+HANDOFF_THREADS := 4
+
+.PHONY: handoff
+handoff: export HANDOFF_TOP = $(TOP)
+handoff: export HANDOFF_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+handoff: export HANDOFF_DEF = $(FINAL_DEF)
+handoff: export HANDOFF_LIBS = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__%.lib $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+handoff: export HANDOFF_SPEF = $(HANDOFF_DIR)/$(TOP).%.spef
+handoff: export HANDOFF_CORNERS := $(HANDOFF_CORNERS)
+handoff: views
+	tclsh flow/handoff_source.tcl $(SIGNOFF_OUT) "$(SIGNOFF_VERDICTS)" "$(HANDOFF_CORNERS)" \
+	  $(patsubst $(CURDIR)/%,%,$(FINAL_DEF) $(FINAL_GDS))
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(TOP).$$corner.spef; \
+	done
+
+	HANDOFF_DIR=$(HANDOFF_DIR) $(call write_views,flow/handoff.tcl,$(HANDOFF_DIR)/work/layout.log)
+
+# Each corner's model is written in a session of its own, since with both corners loaded the fast
+# model gets the slow delays. Its constraints drop set_driving_cell, or every arc would count the
+# clock port's driver.
+	grep -v "^set_driving_cell" $(FUNC_SDC) > $(HANDOFF_DIR)/work/model.sdc
+	grep -q "^set_driving_cell" $(FUNC_SDC)
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNERS=$$corner HANDOFF_SDC=$(HANDOFF_DIR)/work/model.sdc HANDOFF_VIEW=model \
+	  HANDOFF_OUT=$(HANDOFF_DIR)/$(TOP).$$corner.lib \
+	  $(call write_views,flow/handoff_timing.tcl,$(HANDOFF_DIR)/work/model.$$corner.log); \
+	done
+
+# The mean arrivals are taken at both corners, and the SDC keeps the reference pins they gave
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_SDC=$(CURDIR)/constraints/$$mode.sdc HANDOFF_VIEW=sdc HANDOFF_OUT=$(HANDOFF_DIR)/$(TOP).$$mode.sdc \
+	  $(call write_views,flow/handoff_timing.tcl,$(HANDOFF_DIR)/work/sdc.$$mode.log); \
+	done
+	! grep -n "/\(opt\|work\|var\|tmp\|home\|root\)/\|_arrival\|^source\|^set [a-z]" $(HANDOFF_DIR)/$(TOP).*.sdc
+	for mode in $(HANDOFF_MODES); do grep -q -- "-reference_pin" $(HANDOFF_DIR)/$(TOP).$$mode.sdc; done
+
+# The views read back as integration would read them
+	HANDOFF_LEF=$(HANDOFF_DIR)/$(TOP).lef HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).pg.v \
+	  openroad -no_init -threads $(HANDOFF_THREADS) -exit flow/handoff_check_abstract.tcl \
+	  > $(HANDOFF_DIR)/work/check_abstract.log 2>&1 || { tail -25 $(HANDOFF_DIR)/work/check_abstract.log; exit 1; }
+	grep "^abstract\|^netlist" $(HANDOFF_DIR)/work/check_abstract.log
+	HANDOFF_MODEL=$(HANDOFF_DIR)/$(TOP).%.lib HANDOFF_WORK=$(HANDOFF_DIR)/work \
+	  sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_check_model.tcl \
+	  > $(HANDOFF_DIR)/work/check_model.log 2>&1 || { tail -25 $(HANDOFF_DIR)/work/check_model.log; exit 1; }
+	grep "^model" $(HANDOFF_DIR)/work/check_model.log
+	for mode in $(HANDOFF_MODES); do \
+	  log=$(HANDOFF_DIR)/work/check_timing.$$mode.log; \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP).$$mode.sdc HANDOFF_MODE=$$mode \
+	  HANDOFF_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json HANDOFF_SLACK_TOLERANCE=0.005 \
+	  sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_check_timing.tcl > $$log 2>&1 \
+	    || { tail -25 $$log; exit 1; }; \
+	  grep "^Found\|^timing" $$log; \
+	done
+	cmp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	cd $(HANDOFF_DIR) && for view in gds lef v pg.v $(foreach item,$(HANDOFF_CORNERS),$(item).lib $(item).spef) \
+	  $(foreach mode,$(HANDOFF_MODES),$(mode).sdc); do test -s $(TOP).$$view; done && ls -l $(TOP).*
+
 # PROJECT CHECKS
 
 include scripts/checks.mk
