@@ -273,9 +273,9 @@ handoff: export HANDOFF_LIBS = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__%.lib
 handoff: export HANDOFF_SPEF = $(HANDOFF_DIR)/$(TOP).%.spef
 handoff: export HANDOFF_CORNERS := $(HANDOFF_CORNERS)
 handoff: views
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work
 	tclsh flow/handoff_source.tcl $(SIGNOFF_OUT) "$(SIGNOFF_VERDICTS)" "$(HANDOFF_CORNERS)" \
 	  $(patsubst $(CURDIR)/%,%,$(FINAL_DEF) $(FINAL_GDS))
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(TOP).$$corner.spef; \
