@@ -149,18 +149,48 @@ Scan
 Hand-off views
 --------------
 
-``make`` builds all six views from a clean checkout.
+``make handoff`` writes the views into ``build/handoff/`` from the layout that
+the whole sign-off judged and from the parasitics of that run's own
+extraction. It stops when the run's report is missing, its verdict is not
+SIGNOFF PASS, the DEF or GDS differs from the one it judged, or a corner's SPEF
+is missing. The views are built and never committed.
 
-=======  =================================================================
-View     Contents
-=======  =================================================================
-GDS      routed layout, with the cells and SRAMs merged
-LEF      abstract with the pins, met1 to met4 obstructed and the met5 grid
-Liberty  timing model at the slow and fast corners
-Netlist  routed Verilog netlist with the scan chains stitched
-SPEF     parasitics of the routed block
-SDC      constraints for the ``func`` and ``shift`` modes
-=======  =================================================================
+================================  ===========================================================
+File                              Contents
+================================  ===========================================================
+``sas_ecm.gds``                   merged and filled stream, the file that sign-off judged
+``sas_ecm.lef``                   abstract, 2691 x 1794 um, with the signal pins on their
+                                  edges and layers as in Pin placement, ``VDD`` and ``VSS``
+                                  on met5, and met1 to met5 obstructed over the whole block
+``sas_ecm.v``                     routed netlist without supply pins and without the fill,
+                                  tap and decap cells
+``sas_ecm.pg.v``                  routed netlist with ``VDD`` and ``VSS`` and every cell
+``sas_ecm.ss_100C_1v60.lib``      timing model of the ``func`` mode, one file a corner
+``sas_ecm.ff_n40C_1v95.lib``
+``sas_ecm.ss_100C_1v60.spef``     sign-off's extraction, max RC at the slow corner and min RC
+``sas_ecm.ff_n40C_1v95.spef``     at the fast one
+``sas_ecm.func.sdc``              constraints of each mode, standing alone
+``sas_ecm.shift.sdc``
+================================  ===========================================================
+
+The supply pins of the layout are named ``VDD`` and ``VSS``, and every cell's
+``VPWR`` and ``VGND`` and the SRAMs' ``vccd1`` and ``vssd1`` are joined to them.
+
+Each timing model is written in a session with its own corner alone, so that
+no delay of the other corner can reach it. The models come from the ``func`` constraints without their
+``set_driving_cell`` lines, so that no arc holds the delay of a driver in
+front of the clock port, and the chip's own drivers and loads are timed at the
+pins.
+
+The project's constraints set the port budgets against the mean clock arrival
+at the registers, measured on the built tree. The hand-off SDC holds the result
+as numbers and a ``-reference_pin`` on one register clock pin for each clock,
+chosen at both corners at once, and it sources no script. Sign-off chooses
+that pin at each corner apart. Timed with the hand-off SDC and SPEF, the
+netlist gives sign-off's worst setup and hold slacks in both modes within
+1 ps (Runs, 020). The reference pins lie inside the block, so the SDC serves
+for timing the block's netlist, and the model serves at the top. We time with
+on-chip variation analysis, as sign-off does.
 
 The SRAMs have typical-only timing models, so the Liberty arcs through the
 rate-match buffers are estimates at both corners.
