@@ -177,20 +177,21 @@ The supply pins of the layout are named ``VDD`` and ``VSS``, and every cell's
 ``VPWR`` and ``VGND`` and the SRAMs' ``vccd1`` and ``vssd1`` are joined to them.
 
 Each timing model is written in a session with its own corner alone, so that
-no delay of the other corner can reach it. The models come from the ``func`` constraints without their
-``set_driving_cell`` lines, so that no arc holds the delay of a driver in
-front of the clock port, and the chip's own drivers and loads are timed at the
-pins.
+no delay of the other corner can reach it. The models come from the ``func``
+constraints without their ``set_driving_cell`` lines. No arc then holds the
+delay of a driver in front of the clock port, and the chip's own drivers and
+loads are timed at the pins.
 
 The project's constraints set the port budgets against the mean clock arrival
-at the registers, measured on the built tree. The hand-off SDC holds the result
-as numbers and a ``-reference_pin`` on one register clock pin for each clock,
-chosen at both corners at once, and it sources no script. Sign-off chooses
-that pin at each corner apart. Timed with the hand-off SDC and SPEF, the
-netlist gives sign-off's worst setup and hold slacks in both modes within
-1 ps (Runs, 020). The reference pins lie inside the block, so the SDC serves
-for timing the block's netlist, and the model serves at the top. We time with
-on-chip variation analysis, as sign-off does.
+at the registers, measured on the built tree. The hand-off SDC holds those
+budgets as plain numbers, each against a ``-reference_pin`` on one register
+clock pin for each clock, and it sources no script. That pin is chosen at
+both corners at once, where sign-off chooses it at each corner apart. Timed
+with the hand-off SDC and SPEF, the netlist gives sign-off's worst setup and
+hold slacks in both modes within 1 ps (Runs, 020). The reference pins lie
+inside the block, so the SDC serves for timing the block's netlist, and the
+models serve at the top. We time with on-chip variation analysis, as sign-off
+does.
 
 The SRAMs have typical-only timing models, so the Liberty arcs through the
 rate-match buffers are estimates at both corners.
