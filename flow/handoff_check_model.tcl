@@ -41,8 +41,9 @@ link_design ${top}_model_top
 
 # CLOCKS AND PORTS
 
-create_clock -name core_clk -period 12.5 [get_ports clk]
-create_clock -name axi_clk -period 25.0 -waveform {0.0 12.5} [get_ports s_axi_aclk]
+set period 12.5
+create_clock -name core_clk -period $period [get_ports clk]
+create_clock -name axi_clk -period [expr {2 * $period}] -waveform [list 0.0 $period] [get_ports s_axi_aclk]
 set_propagated_clock [all_clocks]
 set data_inputs [all_inputs -no_clocks]
 set_input_delay 0 -clock core_clk $data_inputs
@@ -50,14 +51,14 @@ set_output_delay 0 -clock core_clk [all_outputs]
 
 # ARCS
 
-# The fast model must be the faster one at the outputs; a model written with both corners loaded
-# gets the slow clock-to-output at the fast corner too.
+# The fast model must be the faster one at the outputs, which a model that took the slow
+# corner's delays is not
 set failures {}
 set arcs [llength [$cell timing_arc_sets]]
 puts "model: $top, [llength [all_inputs]] inputs, [llength [all_outputs]] outputs, $arcs arc sets"
 foreach corner $corners {
   set ends [find_timing_paths -to [all_outputs] -path_delay max -corner $corner]
-  dict set output $corner [expr {12.5 - [get_property [lindex $ends 0] slack]}]
+  dict set output $corner [expr {$period - [get_property [lindex $ends 0] slack]}]
   set ends [find_timing_paths -from $data_inputs -path_delay max -corner $corner]
   set setup [get_property [lindex $ends 0] slack]
   set ends [find_timing_paths -from $data_inputs -path_delay min -corner $corner]
