@@ -272,7 +272,6 @@ picture:
 
 # The views come from the layout that the whole sign-off judged, and its parasitics from the run's
 # own extraction. Timing reads the kit's SRAM view, as sign-off does.
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 SIGNOFF_VERDICTS ?= PASS
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
@@ -288,11 +287,11 @@ handoff: export HANDOFF_SPEF = $(HANDOFF_DIR)/$(TOP).%.spef
 handoff: export HANDOFF_CORNERS := $(HANDOFF_CORNERS)
 handoff: views
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work
-	tclsh flow/handoff_source.tcl $(SIGNOFF_OUT) "$(SIGNOFF_VERDICTS)" "$(HANDOFF_CORNERS)" \
+	tclsh flow/handoff_source.tcl $(SIGNOFF_RUN_DIR) "$(SIGNOFF_VERDICTS)" "$(HANDOFF_CORNERS)" \
 	  $(patsubst $(CURDIR)/%,%,$(FINAL_DEF) $(FINAL_GDS))
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
 	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(TOP).$$corner.spef; \
+	  cp $(SIGNOFF_RUN_DIR)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(TOP).$$corner.spef; \
 	done
 
 	HANDOFF_DIR=$(HANDOFF_DIR) $(call write_views,flow/handoff.tcl,$(HANDOFF_DIR)/work/layout.log)
@@ -328,7 +327,7 @@ handoff: views
 	for mode in $(HANDOFF_MODES); do \
 	  log=$(HANDOFF_DIR)/work/check_timing.$$mode.log; \
 	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP).$$mode.sdc HANDOFF_MODE=$$mode \
-	  HANDOFF_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json HANDOFF_SLACK_TOLERANCE=0.005 \
+	  HANDOFF_SIGNOFF_REPORT=$(SIGNOFF_RUN_DIR)/report.json HANDOFF_SLACK_TOLERANCE=0.005 \
 	  sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_check_timing.tcl > $$log 2>&1 \
 	    || { tail -25 $$log; exit 1; }; \
 	  grep "^Found\|^timing" $$log; \
