@@ -11,9 +11,9 @@ command's slack group alone::
     figures: period_ns=12.5 setup_slack_ns=0.29625 hold_slack_ns=0.12149
 
 These are run 015's slacks. That run's verdict is SIGNOFF PARTIAL and it read
-no GDS, so the target ran with ``SIGNOFF_OUT=build/so-handoff
-SIGNOFF_VERDICTS="PASS PARTIAL"``, and the GDS was checked only against the
-flow's file. ``make handoff`` took 3 min 45 s at 4 threads (3 min 21 s on
+no GDS, so the target ran with the run folder set to ``build/so-handoff``
+and ``SIGNOFF_VERDICTS="PASS PARTIAL"``, and the GDS was checked only against
+the flow's file. ``make handoff`` took 3 min 45 s at 4 threads (3 min 21 s on
 the first run), of which the two timer sessions on the netlist and SPEF took
 about a minute each.
 
