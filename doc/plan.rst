@@ -363,6 +363,10 @@ Test
 - The SRAMs are outside the chains, and the read capture registers are in them.
 - Flops are replaced by scan flops after the floorplan and stitched by location
   after the first global placement. Chain lengths come from that run.
+- Each chain ends in an AND gate with ``scan_en``, so that ``scan_out`` stays
+  low in functional mode as the RTL has it. The gate is placed at the point of
+  the core nearest its ``scan_out`` pin, on whichever edge that pin is, and the
+  floorplan check fails a gate more than 50 um from its pin.
 
 Cell list
 ---------
@@ -580,8 +584,8 @@ The bench has known gaps:
 
 The project's own scripts cover the scan shift through every chain, a
 four-state reset simulation, the cell-list audit, hold buffer area (under 8% of
-cell area), utilization, pin sides, keep-outs, macro orientation, chains and
-routing layers.
+cell area), utilization, pin sides, keep-outs, macro orientation, chains, chain
+ends and routing layers.
 
 Status
 ------

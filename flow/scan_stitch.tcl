@@ -220,9 +220,17 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   }
   # The chain ends through an AND with scan_en, so that scan_out stays low
   # in functional mode as the RTL has it, instead of showing the last flop.
+  # The gate goes to the point of the core nearest its pin, on any edge.
   set gate [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__and2_1] "scan_out_gate_$chain"]
   set out_box [$scan_out getBBox]
-  $gate setLocation [$out_box xMin] [expr {[$out_box yMin] < [[$block getCoreArea] yMin] ? [[$block getCoreArea] yMin] : [[$block getCoreArea] yMax] - [[$gate getMaster] getHeight]}]
+  set core [$block getCoreArea]
+  set gate_width [[$gate getMaster] getWidth]
+  set gate_height [[$gate getMaster] getHeight]
+  set x [expr {([$out_box xMin] + [$out_box xMax] - $gate_width) / 2}]
+  set y [expr {([$out_box yMin] + [$out_box yMax] - $gate_height) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $gate_width)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $gate_height)}]
+  $gate setLocation $x $y
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]

@@ -716,4 +716,47 @@ if { $reached < $scan_count } {
 }
 pass chains "$scan_count scan flops on $chains chains, one clock each, scan_en buffered"
 
+# CHAIN ENDS
+# The AND gate that closes a chain stands beside its scan_out pin, measured
+# from the gate's centre to the pin's centre along both axes.
+set end_limit 50.0
+set farthest 0.0
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if { $port == "NULL" || [$port getNet] == "NULL" } {
+    fail ends "scan_out\[$chain\] is missing or unconnected"
+    continue
+  }
+  set gate "NULL"
+  set net [$port getNet]
+  for { set depth 0 } { $depth < 8 && $net != "NULL" } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    if { [enable_gate [$driver getInst]] } {
+      set gate [$driver getInst]
+      break
+    }
+    if { ![is_buffer [$driver getInst]] } {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if { $gate == "NULL" } {
+    fail ends "scan_out\[$chain\] is not driven through buffers by an AND gate with scan_en"
+    continue
+  }
+  lassign [pin_place $port] side pin_x pin_y
+  lassign [box_of $gate] lx ly ux uy
+  set distance [expr {abs(($lx + $ux) / 2 - $pin_x) + abs(($ly + $uy) / 2 - $pin_y)}]
+  set farthest [expr {max($farthest, $distance)}]
+  puts [format "     chain end %d: %s is %.1f um from scan_out\[%d\] on the %s edge" \
+    $chain [$gate getName] $distance $chain $side]
+  if { $distance > $end_limit } {
+    fail ends [format "%s is %.1f um from scan_out\[%d\], over %.0f um" [$gate getName] $distance $chain $end_limit]
+  }
+}
+pass ends [format "every chain's closing gate within %.1f um of its scan_out pin (limit %.0f um)" $farthest $end_limit]
+
 finish
