@@ -215,14 +215,23 @@ floorplan-check: place
 	DEF=$(PLACED_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
-# The case has a phy pin on the wrong edge, and a floorplan of SRAMs alone at 33% of the core, each
-# of which must be named
+# The first case has a phy pin on the wrong edge, and a floorplan of SRAMs alone at 33% of the core.
+# The second has one spare cluster of two cells in the wrong band, one input loose, and no other
+# cluster. Each fault must be named.
 floorplan-check-test: cells views
 	DEF=tests/cases/pin_wrong_side.def FLOORPLAN_DEF=tests/cases/floorplan_sparse.def \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/floorplan_check_test.log 2>&1 \
 	  && { echo "floorplan check passed a layout with a pin on the wrong edge"; exit 1; } || true
 	grep "FAIL pins: phy_rx_data\[0\] (phy 0) is on the south edge" $(BUILD)/floorplan_check_test.log
 	grep "FAIL utilization: 33.17% at the floorplan, not 45%" $(BUILD)/floorplan_check_test.log
+	DEF=tests/cases/spares_misplaced.def FLOORPLAN_DEF=tests/cases/floorplan_sparse.def \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/floorplan_check_spares.log 2>&1 \
+	  && { echo "floorplan check passed a layout without its spare cells"; exit 1; } || true
+	grep "FAIL spares: cluster phy3 has .*, 1 inv_2 for 3, .*, 1 nand2_2 for 3," $(BUILD)/floorplan_check_spares.log
+	grep "FAIL spares: spare_phy3_01 has input B not tied to spare_phy3_tie" $(BUILD)/floorplan_check_spares.log
+	grep "FAIL spares: cluster phy3 at (1600.9, 102.0) is outside the north band" $(BUILD)/floorplan_check_spares.log
+	grep "FAIL spares: 23 of 24 clusters missing: arbiter0 " $(BUILD)/floorplan_check_spares.log
+	grep "FAIL spares: 2 spare cells, not 576" $(BUILD)/floorplan_check_spares.log
 
 equivalence: synth place
 	$(FLOW_MAKE) $(notdir $(PLACED_NETLIST))

@@ -19,7 +19,7 @@ export TAPCELL_TCL        = $(floorplan_dir)/tapcell.tcl
 export PDN_TCL            = $(floorplan_dir)/pdn.tcl
 
 # PLACEMENT HOOKS
-export POST_GLOBAL_PLACE_TCL = $(floorplan_dir)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(floorplan_dir)/after_global_place.tcl
 export PRE_RESIZE_TCL        = $(floorplan_dir)/port_buffers.tcl
 
 # PINS

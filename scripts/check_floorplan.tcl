@@ -111,6 +111,24 @@ proc is_physical { inst } {
   return [regexp {__(tapvpwrvgnd|fill|decap)\w*$} [[$inst getMaster] getName]]
 }
 
+# Tells whether an instance is a spare by its name, and whether no output of
+# it drives anything.
+proc is_spare { inst } {
+  return [regexp {^spare_} [$inst getName]]
+}
+
+proc outputs_open { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      set net [$iterm getNet]
+      if { [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0 } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # ROUTING LAYERS
 if { $setting(MIN_ROUTING_LAYER) ne "met1" || $setting(MAX_ROUTING_LAYER) ne "met4" } {
   fail layers "routing layers are $setting(MIN_ROUTING_LAYER) to $setting(MAX_ROUTING_LAYER), not met1 to met4"
@@ -511,7 +529,8 @@ pass pins "phys 0-7 north and 8-15 south in order, s_axi and pt_out west, pt_in 
 # SCAN CHAINS
 # Chains are traced through buffers and inverters from scan_in[k] to
 # scan_out[k]. Every sdfxtp is on exactly one chain, a chain has one clock,
-# and every other flop has an asynchronous clear or set.
+# and every other flop has an asynchronous clear or set. Spare flops whose
+# outputs are open are left out.
 proc clock_port { net } {
   for { set depth 0 } { $depth < 64 && $net != "NULL" } { incr depth } {
     foreach bterm [$net getBTerms] {
@@ -601,6 +620,9 @@ proc scan_loads { net } {
 set scan_flops [dict create]
 foreach inst $cells {
   set master [[$inst getMaster] getName]
+  if { [is_spare $inst] && [outputs_open $inst] } {
+    continue
+  }
   if { [string match *__sdfxtp_* $master] } {
     dict set scan_flops [$inst getName] ""
   } elseif { [regexp {__(df|sdf|edf|dl)} $master] && [$inst findITerm RESET_B] == "NULL" && [$inst findITerm SET_B] == "NULL" } {
@@ -721,6 +743,9 @@ pass chains "$scan_count scan flops on $chains chains, one clock each, scan_en b
 # from the gate's centre to the pin's centre along both axes.
 set end_limit 50.0
 set farthest 0.0
+if { $chains == 0 } {
+  fail ends "no scan_out pins to measure"
+}
 for { set chain 0 } { $chain < $chains } { incr chain } {
   set port [$block findBTerm "scan_out\[$chain\]"]
   if { $port == "NULL" || [$port getNet] == "NULL" } {
@@ -758,5 +783,247 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   }
 }
 pass ends [format "every chain's closing gate within %.1f um of its scan_out pin (limit %.0f um)" $farthest $end_limit]
+
+# SPARE CELLS
+# A cluster is named spare_<unit>_<index>, with its tie cell spare_<unit>_tie.
+# Every input is tied to that cell's output, but a flop's clock, which is on
+# clk, and every output is open. Arbiter and tracker clusters lie in the
+# channel beside the unit's median cell, and phy clusters in the phy's own
+# band beside the median of its port registers there.
+set spare_mix {
+  inv_2 3 buf_2 2 nand2_2 3 nor2_2 3 and2_2 1 or2_2 1 nand3_1 1 nor3_1 1
+  a21oi_2 2 o21ai_2 2 xor2_2 1 xnor2_2 1 mux2_2 1 sdfxtp_1 2
+}
+set unit_limit 100.0
+set spread_limit 60.0
+set spare_units {}
+foreach group {0 1 2 3} {
+  lappend spare_units arbiter$group tracker$group
+}
+for { set phy 0 } { $phy < 16 } { incr phy } {
+  lappend spare_units phy$phy
+}
+set planned_cells 0
+dict for {kind count} $spare_mix {
+  incr planned_cells $count
+}
+
+set channel_lx $west_ux
+set channel_ux $core_ux
+foreach inst $srams {
+  lassign [box_of $inst] lx ly ux uy
+  if { $lx + $ux >= $core_lx + $core_ux } {
+    set channel_ux [expr {min($channel_ux, $lx)}]
+  }
+}
+
+proc median { values } {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+set spare_cells [dict create]
+set spare_ties [dict create]
+set unit_x [dict create]
+set unit_y [dict create]
+
+# Port registers are the flops that a phy pin meets through buffers.
+proc is_register { inst } {
+  return [expr {[$inst findITerm CLK] != "NULL" && [$inst findITerm GCLK] == "NULL"}]
+}
+
+proc pin_registers { bterm } {
+  set found {}
+  set nets [list [$bterm getNet]]
+  for { set depth 0 } { $depth < 4 && [llength $nets] > 0 } { incr depth } {
+    set next {}
+    foreach net $nets {
+      if { $net == "NULL" } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set toward [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+        if { !$toward } {
+          continue
+        }
+        if { [is_register $inst] } {
+          lappend found $inst
+        } elseif { [is_buffer $inst] } {
+          foreach other [$inst getITerms] {
+            set away [expr {[$bterm getIoType] eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]}]
+            if { $away && [$other getNet] != "NULL" } {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^(phy_\w+)\[(\d+)\]$} [$bterm getName] -> base bit] } {
+    continue
+  }
+  set phy [expr {$bit / ([dict get $bus_width $base] / 16)}]
+  foreach inst [pin_registers $bterm] {
+    lassign [box_of $inst] lx ly ux uy
+    set y [expr {($ly + $uy) / 2}]
+    if { ($phy < 8 && $y > $rows_uy) || ($phy >= 8 && $y < $rows_ly) } {
+      dict set port_registers phy$phy [$inst getName] [list [expr {($lx + $ux) / 2}] $y]
+    }
+  }
+}
+foreach {unit registers} [expr {[info exists port_registers] ? $port_registers : {}}] {
+  foreach {name point} $registers {
+    dict lappend unit_x $unit [lindex $point 0]
+    dict lappend unit_y $unit [lindex $point 1]
+  }
+}
+foreach inst $cells {
+  set name [$inst getName]
+  if { [regexp {^spare_([a-z]+\d+)_(tie|\d+)$} $name -> unit index] } {
+    if { $unit ni $spare_units } {
+      fail spares "$name belongs to no planned cluster"
+    } elseif { $index eq "tie" } {
+      dict set spare_ties $unit $inst
+    } else {
+      dict lappend spare_cells $unit $inst
+    }
+  } elseif { [is_spare $inst] } {
+    fail spares "$name is not named as a spare cell or tie of a cluster"
+  } elseif { [regexp {^u_cm\.arbiter\[(\d)\]\.(group_arbiter|tracker)\.} [string map {\\ {}} $name] -> group module] } {
+    set unit [expr {$module eq "tracker" ? "tracker" : "arbiter"}]$group
+    lassign [box_of $inst] lx ly ux uy
+    dict lappend unit_x $unit [expr {($lx + $ux) / 2}]
+    dict lappend unit_y $unit [expr {($ly + $uy) / 2}]
+  }
+}
+
+set missing {}
+set found_cells 0
+set kinds [dict create]
+set places [dict create]
+foreach unit $spare_units {
+  if { ![dict exists $spare_cells $unit] } {
+    lappend missing $unit
+    continue
+  }
+  set members [dict get $spare_cells $unit]
+  incr found_cells [llength $members]
+
+  # Mix
+  set counts [dict create]
+  foreach inst $members {
+    dict incr counts [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
+  }
+  set wrong {}
+  foreach kind [lsort -unique [concat [dict keys $spare_mix] [dict keys $counts]]] {
+    set planned [expr {[dict exists $spare_mix $kind] ? [dict get $spare_mix $kind] : 0}]
+    set count [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    if { $count != $planned } {
+      lappend wrong "$count $kind for $planned"
+    }
+    dict incr kinds $kind $count
+  }
+  if { [llength $wrong] > 0 } {
+    fail spares "cluster $unit has [join $wrong {, }]"
+  }
+
+  # Ties and open outputs
+  if { ![dict exists $spare_ties $unit] } {
+    fail spares "cluster $unit has no tie cell spare_${unit}_tie"
+    set tie_nets {}
+  } else {
+    set tie [dict get $spare_ties $unit]
+    set tie_nets {}
+    foreach iterm [$tie getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        lappend tie_nets [$iterm getNet]
+      }
+    }
+  }
+  foreach inst $members {
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if { [$iterm isInputSignal] } {
+        if { $pin eq "CLK" } {
+          if { $net == "NULL" || [clock_port $net] ne "clk" } {
+            fail spares "[$inst getName] has its clock off clk"
+          }
+        } elseif { $net == "NULL" || $net ni $tie_nets } {
+          fail spares "[$inst getName] has input $pin not tied to spare_${unit}_tie"
+        }
+      }
+    }
+    if { ![outputs_open $inst] } {
+      fail spares "[$inst getName] drives logic"
+    }
+  }
+
+  # Place
+  set xs {}
+  set ys {}
+  foreach inst $members {
+    lassign [box_of $inst] lx ly ux uy
+    lappend xs [expr {($lx + $ux) / 2}]
+    lappend ys [expr {($ly + $uy) / 2}]
+  }
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set spread 0.0
+  foreach x $xs y $ys {
+    set spread [expr {max($spread, abs($x - $centre_x) + abs($y - $centre_y))}]
+  }
+  if { $spread > $spread_limit } {
+    fail spares [format "cluster %s spreads %.1f um from its centre, over %.0f um" $unit $spread $spread_limit]
+  }
+  if { [regexp {^phy(\d+)$} $unit -> phy] } {
+    set band [expr {$phy < 8 ? "north" : "south"}]
+    set inside [expr {$phy < 8 ? $centre_y > $rows_uy : $centre_y < $rows_ly}]
+    if { !$inside } {
+      fail spares [format "cluster %s at (%.1f, %.1f) is outside the %s band" $unit $centre_x $centre_y $band]
+    }
+    dict incr places "the $band band"
+  } else {
+    if { $centre_x < $channel_lx || $centre_x > $channel_ux } {
+      fail spares [format "cluster %s at x = %.1f um is outside the channel (%.1f to %.1f um)" \
+        $unit $centre_x $channel_lx $channel_ux]
+    }
+    dict incr places "the channel"
+  }
+  set distance "none"
+  if { ![dict exists $unit_x $unit] } {
+    fail spares "cluster $unit has no cells of its unit to lie beside"
+  } else {
+    set distance [expr {abs($centre_x - [median [dict get $unit_x $unit]]) + abs($centre_y - [median [dict get $unit_y $unit]])}]
+    if { $distance > $unit_limit } {
+      fail spares [format "cluster %s is %.1f um from the median of its unit, over %.0f um" $unit $distance $unit_limit]
+    }
+    set distance [format "%.1f um" $distance]
+  }
+  puts [format "     spares %-9s %2d cells at (%6.1f, %6.1f), %8s from its unit, spread %4.1f um" \
+    $unit [llength $members] $centre_x $centre_y $distance $spread]
+}
+if { [llength $missing] > 0 } {
+  fail spares "[llength $missing] of [llength $spare_units] clusters missing: $missing"
+}
+set planned_total [expr {$planned_cells * [llength $spare_units]}]
+if { $found_cells != $planned_total } {
+  fail spares "$found_cells spare cells, not $planned_total"
+}
+set mix_text {}
+dict for {kind count} $kinds {
+  lappend mix_text "$count $kind"
+}
+set place_text {}
+dict for {place count} $places {
+  lappend place_text "$count in $place"
+}
+pass spares "$found_cells cells in [expr {[llength $spare_units] - [llength $missing]}] clusters ([join $place_text {, }]): [join $mix_text {, }]"
 
 finish

@@ -124,12 +124,31 @@ proc scan_loads { net } {
   return $found
 }
 
+# Tells whether no output of an instance drives anything
+proc outputs_open { inst } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] && $net != "NULL" } {
+      if { [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0 } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # FLOPS
+# Spare flops stay out of the chains until an ECO takes one into use.
 set scan_flops [dict create]
 set exempt {}
 set plain {}
+set spares 0
 foreach inst [$block getInsts] {
   if { ![is_flop $inst] } {
+    continue
+  }
+  if { [string match spare_* [$inst getName]] && [outputs_open $inst] } {
+    incr spares
     continue
   }
   if { [$inst findITerm SCD] != "NULL" } {
@@ -214,6 +233,9 @@ foreach name [concat [lsort $unchained] [lsort $plain]] {
 }
 foreach name [lsort $exempt] {
   puts "left out: [string map {\\ {}} $name], which has an asynchronous reset or set"
+}
+if { $spares > 0 } {
+  puts "left out: $spares spare flops, whose outputs are open"
 }
 
 # TESTBENCH
