@@ -507,6 +507,69 @@ East   ``pt_in_*``                                         161    219 um    161 
   the bus runs straight along the south of the die. Its span is sized for
   two-track spacing.
 
+Spare cells
+~~~~~~~~~~~
+
+A metal-only ECO after release can only rewire cells that are already in the
+layout, so the block carries a small set of unused gates and flops. We aim at
+1% of the 55,641 synthesized cells, about 556, and place one cluster of 24
+cells beside each of the 24 units where a late fix is most likely: the four
+arbiters, the four trackers and the sixteen phys' port registers. That gives
+576 spare cells (1.04%) and 24 tie cells, 5,225 um2 in all, or 0.1% of the
+core.
+
+=========  ===========  =====
+Cell       Per cluster  Total
+=========  ===========  =====
+inv_2      3            72
+buf_2      2            48
+nand2_2    3            72
+nor2_2     3            72
+and2_2     1            24
+or2_2      1            24
+nand3_1    1            24
+nor3_1     1            24
+a21oi_2    2            48
+o21ai_2    2            48
+xor2_2     1            24
+xnor2_2    1            24
+mux2_2     1            24
+sdfxtp_1   2            48
+Total      24           576
+=========  ===========  =====
+
+- Most of the mix is two-input inverting gates, from which any small fix can
+  be built. The and-or gates, the exclusive-or pair and the mux cover the
+  usual compare, parity and select fixes in one cell each. The gates are at
+  drive 2, so that a spare can drive a few loads across its cluster.
+- The flops are sdfxtp_1, the cell of every functional register, so a
+  register added by an ECO can also be stitched into a chain.
+- The sites are found by query on the database after global placement. An
+  arbiter's or a tracker's cluster goes at the median of that unit's cells,
+  which puts A0 and A1 at the top of the channel, A2 and A3 at its bottom and
+  the four trackers together below the north band. A phy's cluster goes at
+  the median of its port registers inside its own band, phys 0 to 7 in the
+  north band and 8 to 15 in the south band. Port registers are the flops that
+  a phy pin meets through port buffers.
+- The cells of a cluster are named ``spare_<unit>_<nn>`` and its tie cell
+  ``spare_<unit>_tie`` (``spare_phy9_04``, ``spare_tracker2_tie``).
+- Every input is tied low to the cluster's own conb_1, with the conb_1 padding
+  that the flow uses elsewhere, and every output is left open.
+- Gates and tie cells are dont_touch, so no repair sizes or removes them.
+  The flops are not, because the tree builder stops on a dont_touch sink.
+  Their D, SCD and SCE are tied low and their clock is on ``clk``, so the core
+  tree takes them as ordinary sinks.
+- Spare flops stay out of the scan chains. The floorplan and scan-shift checks
+  leave out a flop named ``spare_*`` while its outputs are open, so a spare
+  that an ECO puts to use is a chain fault until it is stitched.
+
+The floorplan check counts the cells of every cluster by kind and fails a
+cluster whose mix differs from the table, an input not tied to the cluster's
+own tie cell (the flops' clock aside), an output that drives anything, a
+cluster spread more than 60 um from its centre, and one more than 100 um from
+the median of its unit, or outside the channel (arbiters and trackers) or its
+phy's band.
+
 Power
 ~~~~~
 
@@ -585,7 +648,7 @@ The bench has known gaps:
 The project's own scripts cover the scan shift through every chain, a
 four-state reset simulation, the cell-list audit, hold buffer area (under 8% of
 cell area), utilization, pin sides, keep-outs, macro orientation, chains, chain
-ends and routing layers.
+ends, spare cells and routing layers.
 
 Status
 ------
