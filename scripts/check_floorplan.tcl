@@ -625,7 +625,7 @@ foreach inst $cells {
   }
   if { [string match *__sdfxtp_* $master] } {
     dict set scan_flops [$inst getName] ""
-  } elseif { [regexp {__(df|sdf|edf|dl)} $master] && [$inst findITerm RESET_B] == "NULL" && [$inst findITerm SET_B] == "NULL" } {
+  } elseif { [regexp {__(df|sdf|edf|dlx|dlr)} $master] && [$inst findITerm RESET_B] == "NULL" && [$inst findITerm SET_B] == "NULL" } {
     fail chains "[$inst getName] ($master) is a flop outside the scan chains"
   }
 }
