@@ -21,6 +21,7 @@ export PDN_TCL            = $(floorplan_dir)/pdn.tcl
 # PLACEMENT HOOKS
 export POST_GLOBAL_PLACE_TCL = $(floorplan_dir)/after_global_place.tcl
 export PRE_RESIZE_TCL        = $(floorplan_dir)/port_buffers.tcl
+export POST_DETAIL_PLACE_TCL = $(floorplan_dir)/keep_port_buffers.tcl
 
 # PINS
 export IO_PLACER_H = met3
