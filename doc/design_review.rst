@@ -266,7 +266,8 @@ and were fixed in the RTL.
      - The home starts the circle from its group's bids registered the cycle
        before, less every bid that leaves on the edge (Plan, Arbitration
        pipeline). A loser bids in the next round.
-     - ``test=contention`` (three bids for two idle phys, every capture phase)
+     - ``test=contention`` (three bids for two idle phys, every capture phase),
+       ``make model`` (pipeline: circle start and group bests)
    * - SR-6
      - A queue entry that counts data pairs cannot describe an odd number of
        data dwords between two primitives, so a frame such as SOF, three data
