@@ -1,4 +1,4 @@
-.PHONY: scan-shift scan-shift-test reset-sim reset-sim-test hold-area hold-area-test
+.PHONY: scan-shift scan-shift-test reset-sim reset-sim-test hold-area hold-area-test clock-figures
 
 CHECKS_DIR := $(BUILD)/checks_own
 
@@ -106,3 +106,18 @@ hold-area-test: views
 	grep "^hold area: 3 hold buffers, 30 of 304 um2 cell area, 9.88% (limit 8%), failed" \
 	  $(CHECKS_DIR)/hold_area_test.log
 	@echo "hold area test: the share over the limit was found, passed"
+
+# CLOCK FIGURES
+
+# Insertion delay, levels, skew, hold cells and clock power of a layout from the clock tree on
+CLOCK_DEF ?= $(CTS_DB).def
+CLOCK_SDC ?= $(RESULTS)/4_cts.sdc
+
+clock-figures: views
+	LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$(CLOCK_DEF) SDC=$(CLOCK_SDC) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIB)" \
+	  FAST_LIBS="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)" \
+	  TYPICAL_LIBS="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIB)" \
+	  openroad -no_init -exit scripts/clock_figures.tcl > $(BUILD)/clock_figures.log 2>&1 \
+	  || { tail -5 $(BUILD)/clock_figures.log; exit 1; }
+	grep "^core_clk\|^axi_clk\|^hold cells\|^clock power" $(BUILD)/clock_figures.log
