@@ -320,13 +320,91 @@ Clocking
   and answers with an acknowledge, which the slave samples at its next edge.
 - These are timed synchronous paths with no synchronizers and no exceptions.
   Paths between the clocks are timed at the nearest edge pair, one core period.
-- The tree builder balances each clock alone. The clock script builds the core
-  tree first and then places a clkbuf chain at the root of the AXI tree to
-  bring its insertion delay to the core tree's.
 - We budget about 100 hold cells on the crossing.
 - Wide register banks that load only on an event, such as the AXI access and
   the SRAM read capture, sit behind clock gates.
 - In the ``shift`` mode both clocks run at 50 ns.
+
+Clock trees
+~~~~~~~~~~~
+
+Both clocks come from one source outside the block, so chip integration has
+to balance the whole insertion delay of each tree. With the 5% derates every
+nanosecond of clock path that launch and capture do not share costs about
+0.1 ns of setup and of hold. Port paths share nothing with the outside, and
+their budgets count from the mean arrival, so they move with the whole tree.
+We therefore want the shallowest tree that meets the skew bound.
+
+The floorplan sets the following.
+
+- Root. ``clk`` enters at the middle of the north edge (x = 1,843 um), between
+  phys 3 and 4. A clkbuf_8 beside the pin drives the wire into the core,
+  because that wire broke the met4 antenna rule without it (Runs, 015).
+- Sinks. The core clock has 10,417 registers: 6,799 in the channel, 1,839 in
+  the north band, 1,432 in the south band and 347 beside RMB1's column. The
+  16 SRAM clock pins each get a clkbuf_8 leaf of their own. The AXI clock has
+  68 registers at the west end of the north band.
+- Reach. The mean register is 1.28 mm from the pin (Manhattan). The farthest
+  is the second pass-through stage at the west end of the south band, 2.9 mm
+  away. A line of clkbuf_8 at 360 to 440 um spacing takes about 1.0 ns a
+  millimetre at the slow corner on the tree builder's estimate, so that
+  register alone needs about 2.9 ns of trunk.
+- Trunk. The builder's own top levels form an H from a root in the channel
+  (near x = 1,650 um, y = 1,320 um), which serves the channel, both bands and
+  the SRAM field from one point. Its third level is reached 1.8 ns after the
+  pin. A trunk of our own, from the pin to the channel center and on to four
+  quadrant taps, reached its taps only after 2.2 ns, and the builder below it
+  left the branches 3.5 ns apart (Runs, 017). The builder keeps the trunk.
+- Clock gates. 8,496 registers (82%) sit behind 220 clock gates. A gate and
+  its branch, of up to 160 registers (a pass-through stage) or 89 (an OPEN
+  ingress capture), take 0.7 to 1.8 ns, and the builder balances each gated
+  branch against the rest of the tree, so the deepest branch sets the
+  insertion delay. Gates made sdlclkp_4 ahead of the tree brought it 0.2 ns
+  earlier for 3% more hold cells and clock power. The port budgets' reference
+  register then drifted further from the mean on the global routes, and the
+  layout needed about 1,000 more hold cells (Runs, 017). The gates stay as
+  synthesis leaves them.
+- Leaves. The builder sizes clkbuf_2, clkbuf_4 and clkbuf_8 leaves by load,
+  at a slew aim of 143 ps at the slow corner. An aim of 200 ps gave fewer hold
+  cells but put port registers 0.45 to 0.49 ns from the mean (Runs, 017),
+  too close to the limit below.
+- Skew bound. Sign-off holds every register on a port path within 500 ps of
+  the mean arrival at each corner (the block has macros). The tree's bound is
+  0.5 ns, and a tighter one makes the builder pad every branch (Runs, 013).
+- Insertion delay. The 2.9 mm reach, one gate and two leaf levels give a
+  floor of about 4.0 ns at the slow corner on the builder's estimate. The
+  target is 5.0 ns or less there.
+- AXI clock. ``s_axi_aclk`` enters at the top of the west edge, by the AXI
+  slave, and its tree is built alone. A chain of clkbuf_2 beside the pin then
+  brings the mean arrival of the AXI registers at the slow corner to within
+  half a stage of the core registers', so that the crossing paths and chip
+  integration see two trees of one insertion delay. The builder can hold the
+  AXI tree back itself instead, which gave the same figures (Runs, 017).
+
+The two means are matched on the builder's placement estimate, where the core
+tree's 280 mm of wire costs less than on the global routes. On the global routes of the same layout the core
+mean comes 0.8 ns after the AXI mean at the slow corner and 0.4 ns after it
+at the fast corner (Runs, 017).
+
+The tree that stands is the builder's own, as in Runs, 013. Its log gives
+4.51 to 4.95 ns and 11 to 16 levels for the core tree. The table gives the
+figures of ``make clock-figures`` on the tree stage's layout after the
+post-tree repair, timed with OpenROAD's placement estimate, which reads about
+0.7 ns later than the builder's and close to the global routes (Runs, 017).
+
+==============================================  ============  ============
+Figure at the slow corner                       ``core_clk``  ``axi_clk``
+==============================================  ============  ============
+insertion delay, min to max (ns)                5.46 to 6.10  5.40 to 5.42
+mean insertion delay (ns)                       5.72          5.41
+skew (ns)                                       0.64          0.01
+farthest port register from the mean (ns)       0.32          0.01
+levels from the pin                             12 to 17      18
+==============================================  ============  ============
+
+The repair after the tree inserted 1,805 hold cells. The 2,276 cells of both
+trees take 13.7 mW at the typical corner, with each clock toggling at its own
+rate and all other nets at 0.1 transitions a cycle.
 
 Resets and the sequencer
 ------------------------
