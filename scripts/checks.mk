@@ -1,5 +1,5 @@
 .PHONY: scan-shift scan-shift-test reset-sim reset-sim-test hold-area hold-area-test clock-figures \
-	clock-figures-test
+	clock-figures-test tree-figures
 
 CHECKS_DIR := $(BUILD)/checks_own
 
@@ -137,3 +137,19 @@ clock-figures-test: views
 	grep "^clock figures: .*/no_signoff_run/parasitics/ss_100C_1v60.spef is missing, failed" \
 	  $(CHECKS_DIR)/clock_figures_test.log
 	@echo "clock figures test: the missing extraction was named, passed"
+
+# TREE FIGURES
+
+# Insertion delay, levels, skew, hold cells and clock power of a layout from the clock tree on,
+# on the placement estimate, for judging trees at the tree stage
+CLOCK_DEF ?= $(CTS_DB).def
+CLOCK_SDC ?= $(RESULTS)/4_cts.sdc
+
+tree-figures: views
+	LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$(CLOCK_DEF) SDC=$(CLOCK_SDC) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIB)" \
+	  FAST_LIBS="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)" \
+	  TYPICAL_LIBS="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIB)" \
+	  openroad -no_init -exit scripts/tree_figures.tcl > $(BUILD)/tree_figures.log 2>&1 \
+	  || { tail -5 $(BUILD)/tree_figures.log; exit 1; }
+	grep "^core_clk\|^axi_clk\|^hold cells\|^clock power" $(BUILD)/tree_figures.log
