@@ -141,6 +141,18 @@ output folder               build/so-clock          build/so-clock-first
     figures: period_ns=12.5 setup_slack_ns=0.29625 hold_slack_ns=0.12149
     hold area: 6,183 hold buffers, 32,412 of 735,185 um2 cell area, 4.41% (limit 8%), passed
 
+Sign-off's clocks check passed on the same GDS in 3,333 s at 2 jobs
+(build/so-clocks)::
+
+    PASS  clocks       16 of 16 items passed, 3333 s
+
+Its figures on the extracted layout put the core mean at 5.66 ns at the slow
+corner, near OpenROAD's placement estimate (5.72 ns) and the global routes
+(5.79 ns), and the AXI mean at 4.77 ns, 0.89 ns early. At the fast corner
+the means are 1.95 and 1.68 ns. The clock skew reads 0.75 ns, the port
+registers lie within 0.34 ns of the mean and the largest clock slew at the
+typical corner is 137 ps, against the limits of 0.5 ns and 150 ps.
+
 Not checked
 -----------
 
@@ -151,5 +163,6 @@ Not checked
 - The port budgets taken again after global routing, which would spare the
   hold cells that the reference register's drift costs. The repair there runs
   inside the flow's global-route step, ahead of any hook.
-- Estimates beside sign-off's extraction: the builder's placement estimate,
-  OpenROAD's and the global routes differ by up to 0.8 ns on one tree.
+- Sign-off's clocks check on any tree but today's. The builder's placement
+  estimate reads 0.6 ns earlier than sign-off's extraction on today's tree,
+  so the trees were compared on OpenROAD's estimate.
