@@ -382,15 +382,18 @@ The floorplan sets the following.
   AXI tree back itself instead, which gave the same figures (Runs, 017).
 
 The two means are matched on the builder's placement estimate, where the core
-tree's 280 mm of wire costs less than on the global routes. On the global routes of the same layout the core
-mean comes 0.8 ns after the AXI mean at the slow corner and 0.4 ns after it
-at the fast corner (Runs, 017).
+tree's 280 mm of wire costs less than on the routed layout. On sign-off's
+extraction the core mean is 5.66 ns at the slow corner and 1.95 ns at the
+fast, and the AXI mean 4.77 and 1.68 ns, so the AXI registers come 0.89 and
+0.27 ns early (Runs, 017).
 
 The tree that stands is the builder's own, as in Runs, 013. Its log gives
 4.51 to 4.95 ns and 11 to 16 levels for the core tree. The table gives the
 figures of ``make clock-figures`` on the tree stage's layout after the
 post-tree repair, timed with OpenROAD's placement estimate, which reads about
-0.7 ns later than the builder's and close to the global routes (Runs, 017).
+0.7 ns later than the builder's and close to sign-off's extraction (Runs, 017).
+Sign-off's clocks check passes on this tree, with port registers within
+0.34 ns of the mean and 137 ps of clock slew at the typical corner.
 
 ==============================================  ============  ============
 Figure at the slow corner                       ``core_clk``  ``axi_clk``
