@@ -113,6 +113,7 @@ hold-area-test: views
 # Insertion delay and skew of both trees from the whole sign-off run's extraction,
 # one corner a session. The SRAM view is typical at both corners.
 CLOCK_FIGURES_DIR ?= $(CHECKS_DIR)/clock_figures
+CLOCK_FIGURES_DEF ?= $(FINAL_DEF)
 FAST_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 clock-figures: views
@@ -120,7 +121,7 @@ clock-figures: views
 	@status=0; \
 	for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	  lib=$$([ $$corner = ss_100C_1v60 ] && echo $(SLOW_LIB) || echo $(FAST_LIB)); \
-	  LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" LIBS="$$lib $(SRAM_LIB)" DEF=$(FINAL_DEF) \
+	  LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" LIBS="$$lib $(SRAM_LIB)" DEF=$(CLOCK_FIGURES_DEF) \
 	    SPEF=$(SIGNOFF_RUN_DIR)/parasitics/$$corner.spef CORNER=$$corner \
 	    timeout 900 openroad -no_init -exit scripts/clock_figures.tcl > $(CLOCK_FIGURES_DIR)/$$corner.log 2>&1 || status=1; \
 	  grep -h "^clock figures" $(CLOCK_FIGURES_DIR)/$$corner.log || true; \
@@ -128,10 +129,12 @@ clock-figures: views
 	done; \
 	if [ $$status -ne 0 ]; then echo "clock figures: incomplete (see $(CLOCK_FIGURES_DIR)), failed"; exit 1; fi
 
-# Without the sign-off run's extraction the figures must not be given
+# Without the sign-off run's extraction the figures must not be given. The case's
+# layout stands in for one, so that the test needs no flow run.
 clock-figures-test: views
 	mkdir -p $(CHECKS_DIR)
 	$(MAKE) --no-print-directory clock-figures SIGNOFF_RUN_DIR=$(CHECKS_DIR)/no_signoff_run \
+	  CLOCK_FIGURES_DEF=tests/cases/pin_wrong_side.def \
 	  CLOCK_FIGURES_DIR=$(CHECKS_DIR)/clock_figures_test > $(CHECKS_DIR)/clock_figures_test.log 2>&1 \
 	  && { echo "clock figures passed without parasitics"; exit 1; } || true
 	grep "^clock figures: .*/no_signoff_run/parasitics/ss_100C_1v60.spef is missing, failed" \
