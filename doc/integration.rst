@@ -18,6 +18,36 @@ Clocks
   own two trees (Plan, Clocking). Any arrival difference that the chip's clock
   tree leaves between the two pins must be given to us as clock latency, so that
   the block's constraints include it.
+- Each clock pin drives one clock buffer beside it (a clkbuf_8 on ``clk``, a
+  clkbuf_2 on ``s_axi_aclk``), so the chip's tree sees one cell input at each
+  pin.
+
+The chip's tree must balance its leaves against the block's insertion delay,
+from the clock pin to the registers. The figures below are measured on the
+signed-off layout with its extraction (``make clock-figures``, Runs, 021),
+from the pins without a driver, over the registers on port paths. The SRAMs'
+clock pins are not counted.
+
+==================================  ==============  ==============  ==============  ==============
+Figure (ns)                         ``clk``, slow   ``clk``, fast   AXI, slow       AXI, fast
+==================================  ==============  ==============  ==============  ==============
+insertion delay, min to max         4.97 to 5.69    1.74 to 1.96    4.33 to 4.40    1.54 to 1.57
+mean insertion delay                5.43            1.87            4.39            1.56
+skew                                0.72            0.22            0.07            0.03
+==================================  ==============  ==============  ==============  ==============
+
+The slow corner is ss_100C_1v60 with maximum RC, the fast one ff_n40C_1v95
+with minimum RC. Over all 10,481 core registers the skew is 0.77 ns at the
+slow corner.
+
+The AXI registers are clocked 1.05 ns ahead of the core registers at the
+slow corner and 0.31 ns ahead at the fast corner. The AXI tree is matched to
+the core tree on the placement estimate, and the extracted wires of the core
+tree are longer than that estimate. The paths between the clocks are timed
+inside the block with these arrivals, so the difference asks nothing of the
+chip, and the phase rule above stands. The port budgets count from each
+tree's mean, so the chip's registers that meet the block's ports should be
+clocked about that mean after the edge at the block's pin.
 
 Resets
 ------
@@ -32,6 +62,22 @@ Resets
 - During a core reset ``phy_ready`` is low, and the link layers must hold their
   OPENs and streams until it rises.
 - Neither reset stops the pass-through bus.
+
+At power-up both clocks must run while ``rst_n`` is low. The sequence is
+then:
+
+1. ``rst_n`` falls. At the first ``clk`` edge after the two-flop
+   synchronizer's output falls, ``phy_ready`` drops on every phy. The register
+   slave stops at the next ``s_axi_aclk`` edge, and the core enters reset at
+   the ``clk`` edge after that.
+2. ``rst_n`` rises. The core leaves reset two ``clk`` edges later, after at
+   least two cycles in reset.
+3. One cycle after that, ``phy_ready`` rises on every enabled phy and the
+   register slave accepts accesses. ``PHY_ENABLE`` resets to all phys enabled
+   (Interface, Registers), so no access is needed before traffic.
+
+In test mode (``test_mode`` = 1) the synchronizer is bypassed, and ``rst_n``
+drives the core reset directly.
 
 Lost partners
 -------------
@@ -95,7 +141,7 @@ South  ``phy_*`` of phys 8 to 15 in phy order west to east, ``scan_out[6:0]``   
 West   ``s_axi_*``, ``scan_in[7]``, ``scan_out[7]``, north end                                                                                met3
 West   ``pt_out_*``, south end                                                                                                                met3
 East   ``pt_in_*``, south end                                                                                                                 met3
-Top    ``VPWR``, ``VGND``                                                                                                                     met5
+Top    ``VDD``, ``VSS``                                                                                                                       met5
 =====  =====================================================================================================================================  ==========
 
 Plan, Bands and pins gives the spans and spacing. The block uses met1 to met4
@@ -104,13 +150,37 @@ for signals and met5 for its grid, so the chip routes no signal over it.
 Power
 -----
 
-- The block has VPWR and VGND pins on met5. The SRAMs' vccd1 and vssd1 are
-  joined to VPWR and VGND inside the block, so the chip supplies one 1.8 V
-  rail pair.
-- The block's IR budget is 3% per rail from its met5 pins inward, taken at the
-  typical corner (Plan, Power). The chip grid's drop to those pins adds to it,
-  so the chip's own limit must leave the block its 3%.
-- The block's IR analysis takes each SRAM at 5 mW.
+The block has two supply pins, ``VDD`` and ``VSS``, on met5. Each is a set of
+horizontal straps 3.2 um wide that run the width of the core, from x = 10.12
+to 2680.88 um. ``VDD`` has 32 straps and ``VSS`` 33, each net at a
+54.4 um pitch, and the two nets alternate 27.2 um apart. Every cell's
+``VPWR`` and ``VGND`` and the SRAMs' ``vccd1`` and ``vssd1`` are joined to
+them inside the block, so the chip supplies one 1.8 V rail pair.
+
+met5 is the top metal, so the chip's grid cannot cross the block. The chip
+joins each strap on met5 at its two ends, 10 um inside the block's east and
+west edges, for example with its own met5 straps at the same heights and
+widths. The LEF abstract gives every strap.
+
+The requirements allow a static drop of 3% per rail (54 mV of 1.80 V) from
+the chip's supply to the cells, at the typical corner, and the drops of the
+chip grid and the block add. The block's share is:
+
+==============================================  ===========  ===========
+Part                                            VDD          VSS
+==============================================  ===========  ===========
+Inside the block, straps held at the supply     1.0 mV       1.0 mV
+Along the straps, fed at both ends only         7.4 mV       7.2 mV
+Left for the chip grid up to the strap ends     45.6 mV      45.8 mV
+==============================================  ===========  ===========
+
+The first row is sign-off's static analysis at the workload's power of
+142.8 mW, each SRAM taken at 5 mW (Runs, 021). It feeds every strap along
+its whole length. The second row is our estimate for straps fed at their ends:
+79 mA a rail shared over the straps of one net, each strap 835 squares of
+met5 at the kit's nominal 0.0285 ohm a square, with its current drawn evenly
+along it, drops I x R / 8 at its middle. The SRAMs' power is the kit's
+typical view plus the 5 mW, so every figure here is an estimate.
 
 Timing at the ports
 -------------------
@@ -143,8 +213,33 @@ Scan
 - ``test_mode`` bypasses the reset synchronizer, so ``rst_n`` drives the core
   reset directly in test.
 - The SRAMs are outside the chains, and the block has no memory self-test.
-- Chain lengths come from the first scan insertion and are given with the
-  netlist.
+- The chains are stitched by location, and each ends in a gate beside its
+  ``scan_out`` pin.
+
+=====  ======================  ==============  =====
+Chain  ``scan_in``             ``scan_out``    Flops
+=====  ======================  ==============  =====
+0      north                   south           1,487
+1 - 6  north                   south           1,488
+7      west (AXI)              west (AXI)      68
+=====  ======================  ==============  =====
+
+The lengths are those of the signed-off netlist. The 48 spare flops are in no
+chain.
+
+Spare cells
+-----------
+
+The block holds 576 unused cells for metal-only ECOs, in 24 clusters of 24:
+one beside each arbiter and each tracker in the channel, and one beside each
+phy's port registers in its band. Each cluster has three inv_2, two buf_2,
+three nand2_2, three nor2_2, one each of and2_2, or2_2, nand3_1, nor3_1,
+xor2_2, xnor2_2 and mux2_2, two a21oi_2, two o21ai_2 and two sdfxtp_1. Their
+inputs are tied low to the cluster's own conb_1 (``spare_<unit>_tie``) and
+their outputs are open. The gates are dont_touch. The flops are clocked by
+``clk`` on the core tree and stay out of the scan chains, so a flop put to use
+must be stitched into a chain by the same ECO. Plan, Spare cells gives the
+places.
 
 Hand-off views
 --------------

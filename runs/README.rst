@@ -28,4 +28,5 @@ Run    Date        Stage reached           WNS ns  TNS ns   Hold ns  Overflow  D
 017    2026-12-20  GDS                     +0.30   0.00     +0.12    2,292     n/a    735,185        own trunk and settings tried; tree kept
 018    2026-12-20  GDS                     +0.18   0.00     +0.13    4,424     n/a    739,121        576 spare cells; AXI chain end by its pin
 020    2026-12-20  hand-off views          +0.30   0.00     +0.12    n/a       n/a    n/a            views of the rebuilt layout, each read back
+021    2026-12-20  partial sign-off        +0.25   0.00     +0.13    3,864     0      739,011        every stage audited; figures recorded
 =====  ==========  ======================  ======  =======  =======  ========  =====  =============  ==========================================
