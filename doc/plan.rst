@@ -539,11 +539,12 @@ Run                  Checks
                      for dword, two homes claiming one buffer on one edge, kept primitives
                      against withheld credits, odd data counts
 ``test=registers``   register map, counters, clears against counts, enables, a connected phy
-                     disabled with ``phy_break`` to its partner
+                     disabled with ``phy_break`` to its partner, whose later pairs count in
+                     ``PHY_DROPS``
 ``test=crossing``    OPENs captured around an accept on the same phy, decisions meeting a
                      falling ``phy_ready``, closes 20 cycles apart, direct and rate-matched
 ``test=saturate``    pairs without a connection and OPENs answered REJECT until
-                     ``PHY_DROPS`` and ``PHY_OPENS`` saturate
+                     ``PHY_DROPS`` and the upper half of ``PHY_OPENS`` saturate
 ``test=core_reset``  core reset alone in mid-traffic, an OPEN and an AXI access in the first
                      cycle after
 ``test=axi_reset``   register interface reset alone in mid-traffic, an access in the first
@@ -569,14 +570,25 @@ alone.
 
 The bench has known gaps:
 
-- A write to ``PHY_ENABLE`` moves ``phy_ready`` on every other edge only, so a
-  fall exactly on a decision edge or a status edge is never produced at the
-  ports.
+- A fall of one phy's ``phy_ready`` exactly on a decision edge or a status
+  edge is never produced. A ``PHY_ENABLE`` write is applied at the ``clk`` edge
+  after an ``s_axi_aclk`` edge, and the ring phase counts from a reset release
+  that is also taken at an ``s_axi_aclk`` edge, so such a fall always lands one
+  edge off. Only a core reset drops ``phy_ready`` on any edge, and then on
+  every phy at once. No legal stimulus at the ports reaches the case.
 - Buffer room is counted from the pins, later than the RTL sees it, so a
   design that frees room earlier could be failed wrongly.
-- ``PHY_DROPS`` is not checked for a phy left connected to nothing.
 - A random run gives one or two ``phy_break`` pulses, so that output rests on
-  the directed cases.
+  the directed cases. Disabling a connected phy every 300 cycles gave 30 to 39
+  pulses a run, but also OPENs outstanding across a re-enable, which the model
+  cannot yet judge: it fixes the eligible set at capture, where the interface
+  forms it again for every round.
+- The lower half of ``PHY_OPENS`` is never taken to saturation. That needs
+  65,535 ACCEPTs of one phy at about ten cycles each (a status up to 11 edges
+  after capture, a close from both phys, and the next OPEN in the cycle after),
+  so about 655,000 cycles. The saturation run covers 197,000 cycles in 7.8 s,
+  so this alone would take some 26 s, and more with connections, against
+  about 10 s for the eleven other runs and a budget of 40 s.
 
 The project's own scripts cover the scan shift through every chain, a
 four-state reset simulation, the cell-list audit, hold buffer area (under 8% of
