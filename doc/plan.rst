@@ -586,9 +586,9 @@ The bench has known gaps:
 - The lower half of ``PHY_OPENS`` is never taken to saturation. That needs
   65,535 ACCEPTs of one phy at about ten cycles each (a status up to 11 edges
   after capture, a close from both phys, and the next OPEN in the cycle after),
-  so about 655,000 cycles. The saturation run covers 197,000 cycles in 7.8 s,
-  so this alone would take some 26 s, and more with connections, against
-  about 10 s for the eleven other runs and a budget of 40 s.
+  so about 655,000 cycles. The saturation run covers 197,000 cycles in about
+  18 s (Runs, 019), so this alone would take about a minute, against a budget
+  of 40 s for all twelve runs.
 
 The project's own scripts cover the scan shift through every chain, a
 four-state reset simulation, the cell-list audit, hold buffer area (under 8% of

@@ -25,4 +25,5 @@ Run    Date        Stage reached           WNS ns  TNS ns   Hold ns  Overflow  D
 014    2026-12-20  sign-off                +0.37   0.00     +0.13    2,292     0      734,100        RTL of the second review; 28 pass, antenna fails
 015    2026-12-20  sign-off                +0.30   0.00     +0.12    2,292     0      735,185        clock buffer inputs made clkbuf_8 for antennas
 016    2026-12-20  bench                   n/a     n/a      n/a      n/a       n/a    n/a            second review's cases; 30/30 and 20/20 mutants
+019    2026-12-20  bench                   n/a     n/a      n/a      n/a       n/a    n/a            two of four bench gaps closed
 =====  ==========  ======================  ======  =======  =======  ========  =====  =============  ==========================================
