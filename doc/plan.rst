@@ -729,8 +729,13 @@ The bench has known gaps:
 - A random run gives one or two ``phy_break`` pulses, so that output rests on
   the directed cases. Disabling a connected phy every 300 cycles gave 30 to 39
   pulses a run, but also OPENs outstanding across a re-enable, which the model
-  cannot yet judge: it fixes the eligible set at capture, where the interface
-  forms it again for every round.
+  then judged wrongly, because it fixed the eligible set at capture (Runs,
+  019). The model now takes a phy enabled since capture when it is accepted
+  (Runs, 023), and the denser disabling has not been tried again.
+- Nine random seeds outside the run list failed on faults of the model (Runs,
+  023). Its mended checks of a freshly released bid, of contention, of tracker
+  counts and of phys enabled after capture are looser, and no RTL fault aimed
+  at them was planted to show that each still fails on one.
 - The lower half of ``PHY_OPENS`` is never taken to saturation. That needs
   65,535 ACCEPTs of one phy at about ten cycles each (a status up to 11 edges
   after capture, a close from both phys, and the next OPEN in the cycle after),
