@@ -2,8 +2,8 @@
 ===============================================
 
 This is the layout of the spare cells and chain ends (run 018) with two
-changes of the same session: antenna cells leave the clock nets at global
-routing, and every stage's netlist is audited.
+more changes: antenna cells leave the clock nets at global routing, and every
+stage's netlist is audited.
 
 Audit of every stage
 --------------------
