@@ -56,6 +56,11 @@ define check_stage
 	tail -1 $(3).log
 endef
 
+# A layout script in the router, in a session of its own: $(1) script, $(2) log, $(3) threads
+define run_router_script
+	$(LAYPNR) -threads $(3) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
 # EQUIVALENCE
 
 EQCHECK_WALL_S := 3600
