@@ -60,6 +60,7 @@ var
   buffer_user: array [Phy] of boolean;  -- phys attached to the group 0 rate-match buffer
   ready: array [Phy] of boolean;
   falls_left: 0..1;
+  blocked_by: array [Phy] of PhyOrNone; -- blocker of the phy's OPEN while that OPEN stands, for the properties
 
 -- FIXED PROPERTIES
 function group_of(p: Phy): Group;
@@ -129,6 +130,10 @@ begin
   request[p].stage := NONE;
   undefine request[p].dest;
   undefine request[p].group;
+  blocked_by[p] := PHYS;
+  for q: Phy do
+    if blocked_by[q] = p then blocked_by[q] := PHYS; end;
+  end;
 end;
 
 procedure clear_connection(p: Phy);
@@ -371,6 +376,8 @@ ruleset w0: PhyOrNone; w1: PhyOrNone do
             tracker[g][free].blocked := s;
             tracker[g][free].blocker := b;
             tracker[g][free].expired := false;
+            -- a blocker answered at a lower home of this round holds nothing
+            if arbitrating(b) then blocked_by[s] := b; end;
           end;
         else
           answer(s, RETRY);
@@ -379,16 +386,18 @@ ruleset w0: PhyOrNone; w1: PhyOrNone do
     end;
 
     -- pathway recovery
+    -- A winner keeps its entry and its timer starts again, so it cannot take
+    -- its token from the blocker. A blocker answered in this round still
+    -- releases it below.
     for g: Group do
       for i: Slot do
         if tracker[g][i].valid & tracker[g][i].expired then
-          s := tracker[g][i].blocked;
           if loses[g][i] then
-            answer(s, PATHWAY_BLOCKED);
+            answer(tracker[g][i].blocked, PATHWAY_BLOCKED);
+            clear_entry(g, i);
           else
-            request[s].stage := BIDDING;
+            tracker[g][i].expired := false;
           end;
-          clear_entry(g, i);
         end;
       end;
     end;
@@ -449,6 +458,9 @@ ruleset falls: 0..1 do
   startstate
   begin
     for p: Phy do
+      blocked_by[p] := PHYS;
+    end;
+    for p: Phy do
       link[p].opening := false;
       link[p].role := NO_ROLE;
       link[p].down := false;
@@ -496,6 +508,11 @@ invariant "entries name arbitrating phys"
   forall g: Group do forall i: Slot do
     tracker[g][i].valid -> request[tracker[g][i].blocked].stage = BLOCKED & arbitrating(tracker[g][i].blocker)
   end end;
+
+invariant "a blocked request bids again only once its blocker's OPEN has ended"
+  forall p: Phy do
+    blocked_by[p] != PHYS -> request[p].stage = BLOCKED
+  end;
 
 invariant "block and link layer agree on OPENs"
   forall p: Phy do
