@@ -380,7 +380,7 @@ Map
 ===========  ==============  ======  ==========  =============================================
 Offset       Name            Access  Reset       Fields
 ===========  ==============  ======  ==========  =============================================
-000h         ID              RO      00xx_5345h  [15:0] 5345h, [23:16] ``TRACKER_DEPTH``
+000h         ID              RO      rrxx_5345h  [15:0] 5345h, [23:16] ``TRACKER_DEPTH``, [31:24] layout revision
 004h         PHY_ENABLE      RW      0000_FFFFh  [15:0] enable bit of each phy
 008h         PP_TIMEOUT      RW      0000_0007h  [15:0] partial pathway timeout in microseconds
 00Ch         US_PRESCALE     RW      0000_0014h  [7:0] cycles per microsecond divided by 4; 0 acts as 1
@@ -390,6 +390,9 @@ Offset       Name            Access  Reset       Fields
 100h + 8p    PHY_OPENS       RO/C    0           [15:0] OPENs of phy *p* answered ACCEPT, [31:16] answered otherwise
 104h + 8p    PHY_DROPS       RO/C    0           [15:0] pairs from phy *p* dropped with no connection
 ===========  ==============  ======  ==========  =============================================
+
+The layout revision tells metal revisions of one base layout apart: it reads 00h
+in release 1.0 and 01h in revision 1, which changes nothing else.
 
 RO/C registers are cleared by any write. Their counts saturate at FFFFh. When a
 clear and a count meet in one cycle, the clear wins and that event is not

@@ -1,0 +1,339 @@
+foreach lef $::env(ECO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(ECO_BASE_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out $::env(ECO_DIR)
+set_thread_count $::env(ECO_THREADS)
+
+# The change may use only these layers, and touch only nets whose wiring lies on them
+set eco_layers $::env(ECO_LAYERS)
+set eco_routing_layers {}
+foreach layer $eco_layers {
+  if { [[[ord::get_db_tech] findLayer $layer] getType] eq "ROUTING" && $layer ne "li1" } {
+    lappend eco_routing_layers $layer
+  }
+}
+
+proc plain_name { object } {
+  return [string map {\\ {}} [$object getName]]
+}
+
+proc centre_of { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance { first second } {
+  lassign [centre_of $first] x1 y1
+  lassign [centre_of $second] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc is_register { inst } {
+  return [expr {[$inst findITerm CLK] != "NULL" || [[$inst getMaster] isBlock]}]
+}
+
+proc kind_of { inst } {
+  regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {} kind
+  return $kind
+}
+
+proc wire_layers { net } {
+  set layers {}
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return {}
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while { [$shapes next $shape] } {
+    if { [$shape isVia] } {
+      set via [expr {[$shape getTechVia] != "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      foreach box [$via getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    } else {
+      lappend layers [[$shape getTechLayer] getName]
+    }
+  }
+  return [lsort -unique $layers]
+}
+
+proc on_eco_layers { net } {
+  foreach layer [wire_layers $net] {
+    if { $layer ni $::eco_layers } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# READ DATA REGISTERS
+
+# The read data register of each bit, and the bits that each net of the read mux reaches
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if { [regexp {^u_axi_slave\.rdata_q\[(\d+)\]} [plain_name $inst] -> bit] } {
+    dict set registers $bit $inst
+  }
+}
+if { [dict size $registers] != 32 } {
+  utl::error FLW 980 "found [dict size $registers] read data registers, not 32"
+}
+
+set reached [dict create]
+dict for {bit register} $registers {
+  set pending [list [[$register findITerm D] getNet]]
+  set seen [dict create]
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending net]
+    if { [dict exists $seen [$net getId]] } {
+      continue
+    }
+    dict set seen [$net getId] 1
+    dict lappend reached [$net getId] $bit
+    set driver [driver_of $net]
+    if { $driver == "NULL" || [is_register $driver] } {
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+}
+
+# NETS OF THE CHANGE
+
+# The ID reads 5345h in bits 15:0 and TRACKER_DEPTH (4) in bits 23:16, so its select alone
+# reaches the read data registers of these bits.
+set id_bits {0 2 6 8 9 12 14 18}
+set select_candidates {}
+dict for {id bits} $reached {
+  if { [lsort -integer -unique $bits] eq $id_bits } {
+    lappend select_candidates [odb::dbNet_getNet $block $id]
+  }
+}
+
+# Of the select and its complement, the mux takes the select, which is not an inverter's output
+set select_net NULL
+foreach net $select_candidates {
+  if { ![string match inv_* [kind_of [driver_of $net]]] } {
+    if { $select_net != "NULL" } {
+      utl::error FLW 981 "more than one ID select: [plain_name $select_net] and [plain_name $net]"
+    }
+    set select_net $net
+  }
+}
+if { $select_net == "NULL" } {
+  utl::error FLW 982 "no net reaches the ID's bits alone"
+}
+
+# With the ID selected, the read data of each bit where the ID reads 1 equals the read
+# acknowledge. These nets are taken ahead of the buffers that drive the registers.
+set ack_candidates {}
+foreach bit $id_bits {
+  set net [[[dict get $registers $bit] findITerm D] getNet]
+  set inversions 0
+  while { [regexp {^(buf|inv)_} [kind_of [driver_of $net]] -> kind] } {
+    if { $kind eq "inv" } {
+      incr inversions
+    }
+    set net [[[driver_of $net] findITerm A] getNet]
+  }
+  if { $inversions % 2 == 0 && [on_eco_layers $net] } {
+    lappend ack_candidates $net
+  }
+}
+
+# Bit 24 of the read data is an OR of two terms at its register. The term whose driver
+# stands nearest the OR is broken, so that the least wiring is taken up.
+set register [dict get $registers 24]
+set gate [driver_of [[$register findITerm D] getNet]]
+if { ![string match or2_* [kind_of $gate]] } {
+  utl::error FLW 983 "bit 24's register is driven by [kind_of $gate], not an OR"
+}
+set break_pin ""
+foreach pin {A B} {
+  set net [[$gate findITerm $pin] getNet]
+  if { [llength [$net getITerms]] != 2 || ![on_eco_layers $net] } {
+    continue
+  }
+  set length [distance $gate [driver_of $net]]
+  if { $break_pin eq "" || $length < $break_length } {
+    set break_pin $pin
+    set break_length $length
+  }
+}
+if { $break_pin eq "" } {
+  utl::error FLW 984 "no input of [plain_name $gate] can be broken on the layers $eco_layers"
+}
+set term_net [[$gate findITerm $break_pin] getNet]
+
+# SPARE MUX
+
+# The spare mux whose inputs and output lie nearest in sum is taken
+set mux NULL
+foreach inst [$block getInsts] {
+  if { ![regexp {^spare_.*_\d+$} [plain_name $inst]] || ![string match mux2_* [kind_of $inst]] } {
+    continue
+  }
+  if { [[$inst findITerm X] getNet] != "NULL" } {
+    continue
+  }
+  set ack_net NULL
+  foreach net $ack_candidates {
+    set length [distance $inst [driver_of $net]]
+    if { $ack_net == "NULL" || $length < $ack_length } {
+      set ack_net $net
+      set ack_length $length
+    }
+  }
+  set cost [expr {$ack_length + [distance $inst [driver_of $select_net]] \
+    + [distance $inst [driver_of $term_net]] + [distance $inst $gate]}]
+  if { $mux == "NULL" || $cost < $mux_cost } {
+    set mux $inst
+    set mux_cost $cost
+    set mux_ack_net $ack_net
+  }
+}
+if { $mux == "NULL" } {
+  utl::error FLW 985 "no free spare mux"
+}
+set ack_net $mux_ack_net
+set tie_net [[$mux findITerm S] getNet]
+utl::info FLW 986 [format "spare %s, about %.0f um from the nets it joins" [plain_name $mux] \
+  [expr {double($mux_cost) / $dbu}]]
+
+# CHANGE
+
+# The mux passes the acknowledge while the ID is selected, and bit 24's term otherwise:
+# read data bit 24 becomes ack AND (ID select OR the counter term), so the ID reads 01h in bits 31:24.
+foreach pin {A0 A1 S} {
+  [$mux findITerm $pin] disconnect
+}
+set revision_net [odb::dbNet_create $block eco_rev1_id_revision]
+[$gate findITerm $break_pin] disconnect
+[$gate findITerm $break_pin] connect $revision_net
+[$mux findITerm X] connect $revision_net
+[$mux findITerm A0] connect $term_net
+[$mux findITerm A1] connect $ack_net
+[$mux findITerm S] connect $select_net
+
+set touched [list $tie_net $term_net $ack_net $select_net $revision_net]
+set before 0
+foreach net $touched {
+  set length [expr {[$net getWire] == "NULL" ? 0 : [[$net getWire] getLength]}]
+  set before [expr {$before + $length}]
+  utl::info FLW 987 [format "net %s: %d pins, %.2f um on %s" [plain_name $net] [llength [$net getITerms]] \
+    [expr {double($length) / $dbu}] [wire_layers $net]]
+}
+foreach net $touched {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+write_def $out/edited.def
+
+# HELD WIRING
+
+# Every other net keeps its wiring. Near the change it becomes special wiring, which the router
+# takes as fixed, and elsewhere it is dropped from this session, so that the router sees only the
+# touched nets. The wiring is spliced back from the edited layout afterwards.
+set margin [expr {100 * $dbu}]
+set window [odb::Rect]
+$window mergeInit
+foreach net $touched {
+  foreach iterm [$net getITerms] {
+    $window merge [[[$iterm getInst] getBBox] getBox]
+  }
+}
+set window [odb::Rect [expr {[$window xMin] - $margin}] [expr {[$window yMin] - $margin}] \
+  [expr {[$window xMax] + $margin}] [expr {[$window yMax] + $margin}]]
+
+set touched_ids [lmap net $touched { $net getId }]
+set held 0
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getId] in $touched_ids } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    set boxes {}
+    set near 0
+    $shapes begin $wire
+    while { [$shapes next $shape] } {
+      set box [$shape getBox]
+      if { [$box intersects $window] } {
+        set near 1
+      }
+      if { [$shape isVia] } {
+        set via [expr {[$shape getTechVia] != "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        lappend boxes [list via $via {*}[$shape getViaXY]]
+      } else {
+        lappend boxes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if { $near } {
+      set special [odb::dbSWire_create $net ROUTED]
+      foreach item $boxes {
+        if { [lindex $item 0] eq "via" } {
+          odb::dbSBox_create $special {*}[lrange $item 1 end] NONE
+        } else {
+          odb::dbSBox_create $special {*}$item NONE
+        }
+      }
+      incr held
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+}
+utl::info FLW 988 "$held nets held as special wiring near the change"
+
+# ROUTING
+
+set_routing_layers -signal [lindex $eco_routing_layers 0]-[lindex $eco_routing_layers end]
+global_route -allow_congestion -verbose
+detailed_route -bottom_routing_layer [lindex $eco_routing_layers 0] \
+  -top_routing_layer [lindex $eco_routing_layers end] -output_drc $out/route_drc.rpt -verbose 1
+
+set after 0
+set channel [open $out/touched.txt w]
+foreach net $touched {
+  if { [$net getWire] == "NULL" } {
+    utl::error FLW 989 "net [plain_name $net] was not routed"
+  }
+  set length [[$net getWire] getLength]
+  set after [expr {$after + $length}]
+  puts $channel [plain_name $net]
+  utl::info FLW 990 [format "net %s: %.2f um on %s" [plain_name $net] [expr {double($length) / $dbu}] \
+    [wire_layers $net]]
+}
+close $channel
+utl::info FLW 991 [format "touched nets: %.2f um of wire before, %.2f um after, %.2f um added" \
+  [expr {double($before) / $dbu}] [expr {double($after) / $dbu}] [expr {double($after - $before) / $dbu}]]
+
+# Only the touched nets' wiring is written, since the held wiring is spliced from the edited layout
+foreach net [$block getNets] {
+  if { [$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+    $net destroySWires
+    $net clearSpecial
+  }
+}
+write_def $out/routed.def

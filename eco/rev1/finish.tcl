@@ -1,0 +1,79 @@
+foreach lef $::env(ECO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(ECO_DIR)/spliced.def
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set channel [open $::env(ECO_DIR)/touched.txt]
+set touched {}
+foreach name [split [string trim [read $channel]] \n] {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if { $net == "NULL" || [$net getWire] == "NULL" } {
+    utl::error FLW 992 "touched net $name is missing or unrouted"
+  }
+  lappend touched $net
+}
+close $channel
+
+# FILL
+
+# Metal fill that the new wires cross or crowd is removed. Fill is only taken away, on the
+# layers of the change, so that the other masks keep theirs.
+set clearance [expr {int(0.3 * $dbu)}]
+set keepout [dict create]
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net $touched {
+  $shapes begin [$net getWire]
+  while { [$shapes next $shape] } {
+    if { [$shape isVia] } {
+      lassign [$shape getViaXY] x y
+      set via [expr {[$shape getTechVia] != "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      foreach box [$via getBoxes] {
+        dict lappend keepout [[$box getTechLayer] getName] \
+          [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    } else {
+      set box [$shape getBox]
+      dict lappend keepout [[$shape getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+set removed [dict create]
+foreach fill [$block getFills] {
+  set layer [[$fill getTechLayer] getName]
+  if { ![dict exists $keepout $layer] } {
+    continue
+  }
+  set rect [$fill getRect]
+  set x1 [expr {[$rect xMin] - $clearance}]
+  set y1 [expr {[$rect yMin] - $clearance}]
+  set x2 [expr {[$rect xMax] + $clearance}]
+  set y2 [expr {[$rect yMax] + $clearance}]
+  foreach box [dict get $keepout $layer] {
+    lassign $box bx1 by1 bx2 by2
+    if { $bx1 < $x2 && $bx2 > $x1 && $by1 < $y2 && $by2 > $y1 } {
+      odb::dbFill_destroy $fill
+      dict incr removed $layer
+      break
+    }
+  }
+}
+foreach layer [dict keys $keepout] {
+  utl::info FLW 993 "[expr {[dict exists $removed $layer] ? [dict get $removed $layer] : 0}] fill shapes removed on $layer"
+}
+
+# ANTENNAS
+
+# A diode would be a base-layer change, so a violation on the new wiring stops the stage
+set violations [check_antennas -report_file $::env(ECO_DIR)/antenna.rpt]
+if { $violations != 0 } {
+  utl::error FLW 994 "$violations antenna violations after the change (see $::env(ECO_DIR)/antenna.rpt)"
+}
+
+write_db $::env(ECO_DB)
