@@ -384,7 +384,7 @@ REV1_ECO_DIR := $(REV1_DIR)/eco
 REV1_DEF := $(REV1_RESULTS)/6_final.def
 REV1_GDS := $(REV1_RESULTS)/6_final.gds
 REV1_FINAL_NETLIST := $(REV1_RESULTS)/6_final.v
-REV1_LAYERS := li1 mcon met1 via met2
+REV1_LAYERS := li1 mcon met1 via met2 via2 met3
 ECO_THREADS := 4
 ECO_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 

@@ -663,6 +663,71 @@ Power
 - Static IR drop is checked at the typical corner (tt_025C_1v80), so the 3% per
   rail is 54 mV of 1.80 V on VPWR and on VGND. Each SRAM is taken at 5 mW.
 
+Revision 1
+----------
+
+Revision 1 is the first metal-only ECO on release 1.0. It makes ``ID[31:24]``
+read 01h, the layout revision (Interface, Map), and changes nothing else. The
+RTL and bench changes are patches in ``eco/rev1/``, which make applies to a copy
+of the sources under ``build/rev1``. The release 1.0 sources and layout scripts
+stay as they are, so ``make signoff`` still builds release 1.0.
+
+In the netlist, read data bit 24 is an OR of two counter terms at the input of
+its register, and the ID's select is one and4b output of the address decode.
+One spare mux2_2 makes the change:
+
+=====  ==========================================  ==============================
+Pin    Net                                         Role
+=====  ==========================================  ==============================
+S      ``u_axi_slave._0169_`` (and4b_1)            ID select
+A1     ``net5885`` (inv_4)                         read acknowledge, buffered
+A0     ``u_axi_slave._0487_`` (nand4_1)            counter term of bit 24
+X      ``eco_rev1_id_revision``                    to the OR's B input
+=====  ==========================================  ==============================
+
+With the ID selected the mux passes the acknowledge, and bit 24 reads
+``ack_q``, as the patched read mux gives. Otherwise it passes the counter term,
+which is low while the ID is selected. The ECO stage (``make rev1-eco``) finds
+these nets by query rather than by name: the select is the only net that
+reaches exactly the read data registers where the ID reads 1, the acknowledge
+is the nearest net of the acknowledge register's buffer tree with its polarity,
+and the broken term is the OR's input with the nearer driver.
+
+- The mux is ``spare_phy0_21``. No cluster lies near the register file and the
+  AXI slave, and of the 24 spare mux2 cells the phy 0 cluster's is nearest in
+  sum to the four nets, about 190 um north of the read mux.
+- The stage first checks the digest of release 1.0's final DEF
+  (``eco/rev1/base_def.sha256``) and stops on any other layout. It reads that
+  DEF, rewires the mux, frees its three inputs from the cluster's tie net and
+  destroys the wiring of the five touched nets. Every other net near the change
+  is held as fixed wiring, so that the router can move nothing else, and the
+  five nets are routed on li1 to met3 alone. Their wiring is then spliced into
+  the edited layout, metal fill that the new wires would cross is removed (none
+  was, Runs, 026), antennas are checked, and the final report and the GDS are
+  written as for release 1.0.
+- No cell is added, moved or resized. The five nets carried 608 um of wire and
+  now carry 1,355 um, so the change adds 747 um (Runs, 026).
+- The change uses seven masks: li1, mcon, met1, via, met2, via2 and met3. Via3,
+  met4, via4 and met5 stay as release 1.0 drew them. The ID select and the
+  counter term lie on li1 and met1 alone, but the acknowledge's only nets of
+  its polarity near the spare are its inv_4 buffer's net, routed on met3, and
+  an a31oi_1 output ahead of read data bit 0's buffer. That a31oi_1 drove the
+  300 um to the spare with a 2.16 ns slew, against the 1.5 ns limit, when the
+  change was tried on met2 and below. The buffer's net must be routed again,
+  which takes met3 and via2 into the change.
+
+Two weaknesses of release 1.0 cannot change in a metal-only revision, and
+belong in the next base-layer revision:
+
+- No spare cluster lies near the register file and the AXI slave, where
+  register-map fixes land. Revision 1's 747 um of added wire is the measure of
+  that gap. A cluster beside the read mux would also let such a change stay on
+  met2 and below.
+- The AXI tree arrives 1.05 ns ahead of the core tree at the slow corner on the
+  extracted layout, because its root chain was matched on the placement
+  estimate (Integration notes, Clocks). The chain should be matched again on
+  the extracted arrivals.
+
 Verification
 ------------
 

@@ -13,14 +13,14 @@ synth = "$netlist"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# Revision 1 is wired from spare cells on release 1.0's final layout. It changes the masks of
-# li1, mcon, met1, via and met2, the lowest layers that reach from the spare mux to the read mux,
+# Revision 1 is wired from spare cells on release 1.0's final layout. It changes the masks from
+# li1 to met3, which carry the read acknowledge's buffered net and the wires to the spare mux,
 # and every mask above them stays as release 1.0 drew it.
 [frozen]
 start = "$base/6_final.def"
 keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["via2", "met3", "via3", "met4", "via4", "met5"]
-reason = "a metal-only revision of release 1.0 on the masks from li1 to met2"
+layers = ["via3", "met4", "via4", "met5"]
+reason = "a metal-only revision of release 1.0 on the masks from li1 to met3"
 
 [[goal]]
 figure = "cells_added"

@@ -31,6 +31,16 @@ proc distance { first second } {
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
+proc distance_to_net { inst net } {
+  set nearest {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      lappend nearest [distance $inst [$iterm getInst]]
+    }
+  }
+  return [tcl::mathfunc::min {*}$nearest]
+}
+
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -142,20 +152,30 @@ if { $select_net == "NULL" } {
   utl::error FLW 982 "no net reaches the ID's bits alone"
 }
 
-# With the ID selected, the read data of each bit where the ID reads 1 equals the read
-# acknowledge. These nets are taken ahead of the buffers that drive the registers.
-set ack_candidates {}
-foreach bit $id_bits {
-  set net [[[dict get $registers $bit] findITerm D] getNet]
-  set inversions 0
-  while { [regexp {^(buf|inv)_} [kind_of [driver_of $net]] -> kind] } {
-    if { $kind eq "inv" } {
-      incr inversions
-    }
-    set net [[[driver_of $net] findITerm A] getNet]
+# The read acknowledge is taken from the register's own buffer tree, at a net of the
+# register's polarity whose wiring lies on the layers of the change
+set ack_register NULL
+foreach inst [$block getInsts] {
+  if { [regexp {^u_regfile\.ack_q} [plain_name $inst]] } {
+    set ack_register $inst
   }
+}
+if { $ack_register == "NULL" } {
+  utl::error FLW 995 "no read acknowledge register"
+}
+set ack_candidates {}
+set pending [list [[$ack_register findITerm Q] getNet] 0]
+while { [llength $pending] > 0 } {
+  set pending [lassign $pending net inversions]
   if { $inversions % 2 == 0 && [on_eco_layers $net] } {
     lappend ack_candidates $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [regexp {^(buf|inv)_} [kind_of $inst] -> kind] } {
+      lappend pending [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet] \
+        [expr {$inversions + ($kind eq "inv")}]
+    }
   }
 }
 
@@ -196,14 +216,14 @@ foreach inst [$block getInsts] {
   }
   set ack_net NULL
   foreach net $ack_candidates {
-    set length [distance $inst [driver_of $net]]
+    set length [distance_to_net $inst $net]
     if { $ack_net == "NULL" || $length < $ack_length } {
       set ack_net $net
       set ack_length $length
     }
   }
-  set cost [expr {$ack_length + [distance $inst [driver_of $select_net]] \
-    + [distance $inst [driver_of $term_net]] + [distance $inst $gate]}]
+  set cost [expr {$ack_length + [distance_to_net $inst $select_net] \
+    + [distance_to_net $inst $term_net] + [distance $inst $gate]}]
   if { $mux == "NULL" || $cost < $mux_cost } {
     set mux $inst
     set mux_cost $cost
