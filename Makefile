@@ -58,7 +58,8 @@ include tools/tools.mk
 
 all: place
 
-ci: audit-test floorplan-check-test clock-figures-test bench synth place audit-placed floorplan-check early equivalence
+ci: audit-test floorplan-check-test clock-figures-test bench rev1-bench-ci synth place audit-placed floorplan-check early \
+	equivalence
 
 # STAGES
 
@@ -357,7 +358,7 @@ REV1_NETLIST := $(REV1_SYNTH_DIR)/$(TOP).v
 REV1_CONFIG := signoff/$(TOP)_rev1.toml
 REV1_RUN_DIR := $(BUILD)/signoff/$(TOP)_rev1
 
-.PHONY: rev1-sources rev1-synth do-rev1-synth rev1-bench
+.PHONY: rev1-sources rev1-synth do-rev1-synth rev1-bench rev1-bench-ci
 
 rev1-sources:
 	rm -rf $(REV1_DIR)/rtl $(REV1_DIR)/tb && mkdir -p $(REV1_DIR)
@@ -459,7 +460,7 @@ rev1-audit: rev1-synth rev1-eco
 
 rev1-signoff: rev1-synth rev1-eco
 	status=0; \
-	$(MAKE) --no-print-directory -k rev1-audit rev1-equivalence scan-shift reset-sim hold-area \
+	$(MAKE) --no-print-directory -k rev1-digest-test rev1-audit rev1-equivalence scan-shift reset-sim hold-area \
 	  NETLIST=$(REV1_FINAL_NETLIST) DEF=$(REV1_DEF) RESET_SIM_ROOT=$(REV1_DIR) \
 	  SCAN_SHIFT_DIR=$(REV1_CHECKS_DIR)/scan_shift RESET_SIM_DIR=$(REV1_CHECKS_DIR)/reset_sim || status=1; \
 	signoff run $(REV1_CONFIG) --out $(REV1_RUN_DIR) || status=1; \
@@ -474,6 +475,10 @@ handoff-rev1:
 
 rev1-bench: rev1-sources
 	signoff run $(REV1_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench_rev1
+
+# CI judges revision 1's patched sources without its layout
+rev1-bench-ci: rev1-sources
+	signoff run $(REV1_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_rev1
 
 # PROJECT CHECKS
 
