@@ -98,3 +98,19 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
+
+[[fault]]
+patch = "tests/faults/eligible_at_capture.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/group_best_any_group.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/release_missed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tracker_full_early.patch"
+fails = "bench"
