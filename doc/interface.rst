@@ -189,6 +189,11 @@ cycle before ``phy_ready`` rises) and counts every cycle. Every status that
 comes out of arbitration (ACCEPT, RETRY after arbitration, PATHWAY_BLOCKED) is
 therefore given in cycles of one fixed phase.
 
+The decisions of a round are broadcast inside the block in the cycle before
+their status pulses. From that cycle, the arbiters and the choice of a
+destination group take a phy accepted as destination as busy, one cycle
+before it is in a connection.
+
 An OPEN is uncontended when, from its capture to its status, no other OPEN is
 outstanding for its destination group or from a phy of its eligible set in that
 group, and that set holds an idle phy at capture. An OPEN counts as outstanding

@@ -682,7 +682,8 @@ Run                  Checks
                      after its phy is accepted as a destination, a loser in the next round
 ``test=pathway``     blocked by an arbitrating phy, mutual OPENs, timeout and recovery, full
                      tracker, a timeout swept over its blocker's release, every tracker's
-                     entries held by four blockers that end one at a time
+                     entries held by four blockers that end one at a time, a destination
+                     enabled while its source waits, a request blocked again after release
 ``test=ratematch``   mixed rates with interleaved primitives and short frames, compared dword
                      for dword, two homes claiming one buffer on one edge, kept primitives
                      against withheld credits, odd data counts
@@ -730,12 +731,8 @@ The bench has known gaps:
   the directed cases. Disabling a connected phy every 300 cycles gave 30 to 39
   pulses a run, but also OPENs outstanding across a re-enable, which the model
   then judged wrongly, because it fixed the eligible set at capture (Runs,
-  019). The model now takes a phy enabled since capture when it is accepted
-  (Runs, 023), and the denser disabling has not been tried again.
-- Nine random seeds outside the run list failed on faults of the model (Runs,
-  023). Its mended checks of a freshly released bid, of contention, of tracker
-  counts and of phys enabled after capture are looser, and no RTL fault aimed
-  at them was planted to show that each still fails on one.
+  019). The model now counts a phy enabled since capture among the choices
+  (Runs, 023 and 024), and the denser disabling has not been tried again.
 - The lower half of ``PHY_OPENS`` is never taken to saturation. That needs
   65,535 ACCEPTs of one phy at about ten cycles each (a status up to 11 edges
   after capture, a close from both phys, and the next OPEN in the cycle after),

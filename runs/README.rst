@@ -32,4 +32,5 @@ Run    Date        Stage reached           WNS ns  TNS ns   Hold ns  Overflow  D
 021    2026-12-20  partial sign-off        +0.25   0.00     +0.13    3,864     0      739,011        every stage audited; figures recorded
 022    2026-12-20  sign-off, release       +0.25   0.00     +0.13    3,864     0      739,011        clean checkout of 8f62d5e; PASS, v1.0
 023    2026-12-20  bench                   n/a     n/a      n/a      n/a       n/a    n/a            nine failing random seeds traced to the model
+024    2026-12-20  bench                   n/a     n/a      n/a      n/a       n/a    n/a            four planted RTL faults, each caught
 =====  ==========  ======================  ======  =======  =======  ========  =====  =============  ==========================================
