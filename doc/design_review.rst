@@ -238,7 +238,8 @@ and were fixed in the RTL.
      - Already in Interface, Partial pathways. A timeout answers only the
        blocked request, which does not bid while its entry stands. If it
        wins, its entry stays and its timer starts again.
-     - ``test=pathway`` (timeout swept over the blocker's release, 108 cases)
+     - ``test=pathway`` (timeout swept over the blocker's release, 108 cases),
+       ``make model`` (connection: a recovery winner keeps its entry, Runs, 025)
    * - SR-3
      - When one phy of a connection is disabled, its partner is told nothing
        and waits for credits that cannot come, and the plan does not say
@@ -276,3 +277,51 @@ and were fixed in the RTL.
      - Already in the design. Deletable primitives are dropped dword by
        dword, and a run counts data dwords (Plan, Storage).
      - ``test=ratematch`` (frames of 1, 3 and 5 data dwords, primitives inside frames)
+
+Findings on release 1.0
+-----------------------
+
+Release 1.0 was examined after sign-off for what its bench, models and layout
+leave weak. Each finding and its answer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Finding
+     - Severity
+     - Answer
+     - Covered by
+   * - RF-1
+     - The bench model was mended in four places after the release (eligible
+       set fixed at capture, contention judged once, re-blocked released
+       requests, tracker count), and its checks are looser there. No RTL
+       fault was aimed at them.
+     - medium
+     - One planted RTL fault for each, against Interface, OPEN requests
+       (Normal operation), Decision rounds and Partial pathways. Two were not
+       caught, and the model got two checks and the pathway run two cases.
+       No fault showed the RTL wrong.
+     - sign-off ``faults`` (4 of 4), Runs, 024
+   * - RF-2
+     - The interface does not say that an arbiter takes a destination as busy
+       from the decision broadcast, on which random seed 17 depends.
+     - low
+     - Stated in Interface, Decision rounds.
+     - ``test=random`` seed 17 (Runs, 023)
+   * - RF-3
+     - The connection model releases a blocked request that wins pathway
+       recovery, where the interface and the RTL keep its entry.
+     - medium
+     - The model keeps the winner's entry and restarts its timer, with a new
+       invariant on when a blocked request bids again.
+     - ``make model`` (connection), Runs, 025
+   * - RF-4
+     - No spare cluster lies near the register file and the AXI slave, and
+       the AXI tree arrives 1.05 ns ahead of the core tree on the extracted
+       layout. Neither can change in a metal-only revision.
+     - low
+     - Listed for the next base-layer revision (Plan, Revision 1), with
+       revision 1's 747 um of added wire as the measure of the first.
+     - Runs, 026
