@@ -241,6 +241,46 @@ their outputs are open. The gates are dont_touch. The flops are clocked by
 must be stitched into a chain by the same ECO. Plan, Spare cells gives the
 places.
 
+Revisions
+---------
+
+Two layouts of the block are released. Revision 1 is a metal-only change of
+release 1.0, so the chip can take it by respinning its metal masks alone.
+
+=========================  ======================================  ======================================
+                           Release 1.0                             Revision 1 (release 1.1)
+=========================  ======================================  ======================================
+``ID[31:24]``              00h                                     01h
+Masks drawn anew           all                                     li1, mcon, met1, via, met2, via2, met3
+Unchanged from 1.0         n/a                                     every base layer and via3, met4, via4,
+                                                                   met5; every cell, place and pin
+Spare cells in use         none                                    ``spare_phy0_21`` (mux2_2)
+=========================  ======================================  ======================================
+
+Nothing else of the function changes, and the ports, pins, outline, supply
+straps and abstract are those of release 1.0. The change adds 747 um of wire
+on five nets of the register read path, near the AXI slave (Plan, Revision 1).
+The figures the chip uses move by less than their last printed digit:
+
+==================================  ==============  ==============
+Figure                              Release 1.0     Revision 1
+==================================  ==============  ==============
+Setup slack, ss_100C_1v60           +0.253 ns       +0.253 ns
+Hold slack, ff_n40C_1v95            +0.131 ns       +0.131 ns
+Mean core clock arrival, slow       5.447 ns        5.447 ns
+Mean AXI clock arrival, slow        4.423 ns        4.423 ns
+Port registers from the mean        0.436 ns        0.436 ns
+Workload power (estimate)           142.82 mW       142.82 mW
+Wire length                         8,822,186 um    8,822,933 um
+Wire capacitance, ss_100C_1v60      1,889.95 pF     1,890.14 pF
+==================================  ==============  ==============
+
+Release 1.0's figures are from Runs, 022, and revision 1's from Runs, 027.
+The clock trees and the registers at the ports are untouched, so the clock
+figures of Clocks stand for both. Revision 1's hand-off views come from its
+own sign-off run (``make handoff-rev1``, written to ``build/handoff_rev1/``)
+and replace release 1.0's as a set.
+
 Hand-off views
 --------------
 
