@@ -34,4 +34,6 @@ Run    Date        Stage reached           WNS ns  TNS ns   Hold ns  Overflow  D
 023    2026-12-20  bench                   n/a     n/a      n/a      n/a       n/a    n/a            nine failing random seeds traced to the model
 024    2026-12-20  bench                   n/a     n/a      n/a      n/a       n/a    n/a            four planted RTL faults, each caught
 025    2026-12-20  model check             n/a     n/a      n/a      n/a       n/a    n/a            won recovery keeps its entry; 158 s, 233 s
+026    2026-12-20  ECO, revision 1         +0.25   0.00     +0.13    n/a       0      739,011        one spare mux on li1 to met3, 747 um added
+027    2026-12-20  sign-off, revision 1    +0.25   0.00     +0.13    n/a       0      739,011        PASS; figures recorded; views read back
 =====  ==========  ======================  ======  =======  =======  ========  =====  =============  ==========================================
