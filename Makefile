@@ -278,6 +278,13 @@ picture:
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 	convert $(BUILD)/picture.png -resize 700x -colors 64 $(PICTURE)
 
+# Revision 1's wires near the AXI slave, with every other net's wiring left out
+rev1-picture:
+	QT_QPA_PLATFORM=offscreen DEF=$(REV1_DEF) PNG=$(BUILD)/rev1_picture.png MICRONS_PER_PIXEL=0.4 \
+	  AREA="1050 1480 1320 1790" NETS=$(REV1_ECO_DIR)/touched.txt \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/rev1_picture.log 2>&1
+	convert $(BUILD)/rev1_picture.png -resize 600x -colors 64 runs/rev1-eco.png
+
 # HAND-OFF VIEWS
 
 # The views come from the layout that the whole sign-off judged, and its parasitics from the run's
@@ -453,7 +460,7 @@ do-rev1-equivalence:
 # project's own checks run first, and a failure among them fails the target after the run.
 REV1_CHECKS_DIR = $(CHECKS_DIR)/rev1
 
-.PHONY: rev1-signoff rev1-audit handoff-rev1
+.PHONY: rev1-signoff rev1-audit handoff-rev1 rev1-picture
 
 rev1-audit: rev1-synth rev1-eco
 	tclsh scripts/cell_list.tcl audit -clocks "clk s_axi_aclk" $(REV1_DEF)

@@ -1,5 +1,7 @@
 # Draws a layout DEF to a PNG, supply straps and fill hidden so that cells and macros show.
-# Usage: DEF=... PNG=... [MICRONS_PER_PIXEL=4] openroad -no_init -exit scripts/layout_picture.tcl
+# Usage: DEF=... PNG=... [MICRONS_PER_PIXEL=4] [AREA="x1 y1 x2 y2"] [NETS=file]
+#   openroad -no_init -exit scripts/layout_picture.tcl
+# NETS names the nets whose wiring is drawn, one a line; the others' wiring is left out.
 set flow_platform $::env(FLOW_HOME)/platforms/sky130hd
 read_lef $flow_platform/lef/sky130_fd_sc_hd.tlef
 read_lef $flow_platform/lef/sky130_fd_sc_hd_merged.lef
@@ -15,8 +17,29 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+if {[info exists ::env(NETS)]} {
+  set channel [open $::env(NETS)]
+  set shown [split [string trim [read $channel]] \n]
+  close $channel
+  set found 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string map {\\ {}} [$net getName]] in $shown} {
+      incr found
+    } elseif {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {$found != [llength $shown]} {
+    error "found $found of the [llength $shown] nets in $::env(NETS)"
+  }
+}
+
 set microns_per_pixel 4
 if {[info exists ::env(MICRONS_PER_PIXEL)]} {
   set microns_per_pixel $::env(MICRONS_PER_PIXEL)
 }
-save_image -resolution $microns_per_pixel $::env(PNG)
+set area {}
+if {[info exists ::env(AREA)]} {
+  set area [list -area $::env(AREA)]
+}
+save_image -resolution $microns_per_pixel {*}$area $::env(PNG)
