@@ -43,6 +43,10 @@ The change
     [INFO FLW-0991] touched nets: 607.61 um of wire before, 1354.96 um after, 747.36 um added
     [INFO ANT-0002] Found 0 net violations.
 
+.. image:: rev1-eco.png
+   :width: 500
+   :alt: The five rerouted nets between the phy 0 spare cluster at the top and the AXI slave's read mux below
+
 5,049 nets near the change were held as fixed wiring while the five nets were
 routed, and no fill shape lay in the new wires' way. The stage takes about
 3 minutes from the DEF to the GDS, most of it the final report and the stream.
