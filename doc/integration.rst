@@ -276,6 +276,8 @@ Wire capacitance, ss_100C_1v60      1,889.95 pF     1,890.14 pF
 ==================================  ==============  ==============
 
 Release 1.0's figures are from Runs, 022, and revision 1's from Runs, 027.
+Revision 1's LEF abstract is byte for byte release 1.0's, so the chip's
+floorplan and routing need no change.
 The clock trees and the registers at the ports are untouched, so the clock
 figures of Clocks stand for both. Revision 1's hand-off views come from its
 own sign-off run (``make handoff-rev1``, written to ``build/handoff_rev1/``)
