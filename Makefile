@@ -58,8 +58,8 @@ include tools/tools.mk
 
 all: place
 
-ci: audit-test floorplan-check-test clock-figures-test bench rev1-bench-ci synth place audit-placed floorplan-check early \
-	equivalence
+ci: audit-test floorplan-check-test clock-figures-test eco-splice-test bench rev1-bench-ci synth place audit-placed \
+	floorplan-check early equivalence
 
 # STAGES
 
@@ -396,7 +396,7 @@ REV1_LAYERS := li1 mcon met1 via met2 via2 met3
 ECO_THREADS := 4
 ECO_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 
-.PHONY: rev1-eco do-rev1-eco rev1-digest-test rev1-base-digest
+.PHONY: rev1-eco do-rev1-eco rev1-digest-test rev1-base-digest eco-splice-test
 
 rev1-base-digest: gds
 	echo "$$(sha256sum < $(FINAL_DEF) | cut -d' ' -f1)  release 1.0 final DEF, written by make rev1-base-digest" \
@@ -430,6 +430,18 @@ do-rev1-eco:
 	$(FLOW_MAKE) FLOW_VARIANT=rev1 KLAYOUT_TECH_FILE=$(abspath $(STREAM_TECH)) do-gds
 	$(call copy_pin_shapes,$(REV1_GDS))
 	$(PYTHON_EXE) flow/final_fill.py $(REV1_GDS)
+
+# The splice must refuse a touched net that is still routed in the edited layout, and one whose
+# pins differ between the two layouts
+eco-splice-test:
+	mkdir -p $(BUILD)/eco_splice_test
+	! python3 eco/splice_def.py tests/cases/splice_routed.def tests/cases/splice_routed.def \
+	  tests/cases/splice_nets.txt $(BUILD)/eco_splice_test/out.def 2> $(BUILD)/eco_splice_test/wired.log
+	grep "^net touched still has wiring in tests/cases/splice_routed.def" $(BUILD)/eco_splice_test/wired.log
+	! python3 eco/splice_def.py tests/cases/splice_edited.def tests/cases/splice_routed.def \
+	  tests/cases/splice_nets.txt $(BUILD)/eco_splice_test/out.def 2> $(BUILD)/eco_splice_test/pins.log
+	grep "^net touched has other pins in tests/cases/splice_routed.def" $(BUILD)/eco_splice_test/pins.log
+	@echo "eco splice test: the routed net and the changed pins were refused, passed"
 
 # A copy of the base layout with one cell moved by a site must stop the stage
 rev1-digest-test:
