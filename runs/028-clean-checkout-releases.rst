@@ -46,4 +46,30 @@ on the same layout (``make handoff-rev1``).
 Release 1.0 again
 -----------------
 
-BASE10
+``make signoff`` then judged release 1.0's layout on the same build, with the
+faults check that run 024 added. It took 49 min 13 s::
+
+    6_final.def: 464660 instances, 2545 on clock nets, 0 offenders
+    scan shift: 8 chains, 10,483 flops, passed
+    hold area: 6,438 hold buffers, 40,554 of 739,011 um2 cell area, 5.49% (limit 8%), passed
+    PASS  faults       4 of 4 items passed, 183 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sas_ecm: 31 passed; not applicable: frozen, rebuilt, levels
+
+The base layout is built from release 1.0's scripts and sources, and its final
+DEF has release 1.0's digest, so the record check passed on run 022's figures
+and release 1.0 still builds with revision 1 in the project.
+
+==========================  =================  =================
+Figure                      Release 1.0        Revision 1
+==========================  =================  =================
+Verdict                     PASS, 31 checks    PASS, 31 checks
+Setup slack, ss_100C_1v60   +0.253 ns          +0.253 ns
+Hold slack, ff_n40C_1v95    +0.131 ns          +0.131 ns
+Power, workload             142.8 mW           142.8 mW
+Wire length                 8,822,186 um       8,822,933 um
+Time                        49 min 13 s        50 min 13 s
+==========================  =================  =================
+
+Power takes each SRAM at 5 mW with its typical-only view, and every SRAM path
+is timed on that view, so those figures are estimates.

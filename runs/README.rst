@@ -36,4 +36,5 @@ Run    Date        Stage reached           WNS ns  TNS ns   Hold ns  Overflow  D
 025    2026-12-20  model check             n/a     n/a      n/a      n/a       n/a    n/a            won recovery keeps its entry; 158 s, 233 s
 026    2026-12-20  ECO, revision 1         +0.25   0.00     +0.13    n/a       0      739,011        one spare mux on li1 to met3, 747 um added
 027    2026-12-20  sign-off, revision 1    +0.25   0.00     +0.13    n/a       0      739,011        PASS; figures recorded; views read back
+028    2026-12-20  sign-off, releases      +0.25   0.00     +0.13    n/a       0      739,011        clean checkout of a9b6a10; 1.1 released, 1.0 PASS
 =====  ==========  ======================  ======  =======  =======  ========  =====  =============  ==========================================
