@@ -396,8 +396,16 @@ Offset       Name            Access  Reset       Fields
 104h + 8p    PHY_DROPS       RO/C    0           [15:0] pairs from phy *p* dropped with no connection
 ===========  ==============  ======  ==========  =============================================
 
-The layout revision tells metal revisions of one base layout apart: it reads 00h
-in release 1.0 and 01h in revision 1, which changes nothing else.
+The layout revision counts base-layer revisions in its high nibble and metal
+revisions of a base in its low nibble. It changes nothing else.
+
+=======  ========================================  ==============
+Release  Layout                                    ID[31:24]
+=======  ========================================  ==============
+1.0      first base layers                         00h
+1.1      first metal revision of release 1.0       01h
+2.0      second base layers                        10h
+=======  ========================================  ==============
 
 RO/C registers are cleared by any write. Their counts saturate at FFFFh. When a
 clear and a count meet in one cycle, the clear wins and that event is not
