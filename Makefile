@@ -244,8 +244,8 @@ floorplan-check-test: cells views
 	grep "FAIL spares: cluster phy3 has .*, 1 inv_2 for 3, .*, 1 nand2_2 for 3," $(BUILD)/floorplan_check_spares.log
 	grep "FAIL spares: spare_phy3_01 has input B not tied to spare_phy3_tie" $(BUILD)/floorplan_check_spares.log
 	grep "FAIL spares: cluster phy3 at (1600.9, 102.0) is outside the north band" $(BUILD)/floorplan_check_spares.log
-	grep "FAIL spares: 23 of 24 clusters missing: arbiter0 " $(BUILD)/floorplan_check_spares.log
-	grep "FAIL spares: 2 spare cells, not 576" $(BUILD)/floorplan_check_spares.log
+	grep "FAIL spares: 24 of 25 clusters missing: arbiter0 " $(BUILD)/floorplan_check_spares.log
+	grep "FAIL spares: 2 spare cells, not 600" $(BUILD)/floorplan_check_spares.log
 
 equivalence: synth place
 	$(FLOW_MAKE) $(notdir $(PLACED_NETLIST))

@@ -593,30 +593,35 @@ Spare cells
 
 A metal-only ECO after release can only rewire cells that are already in the
 layout, so the block carries a small set of unused gates and flops. We aim at
-1% of the 55,641 synthesized cells, about 556, and place one cluster of 24
-cells beside each of the 24 units where a late fix is most likely: the four
-arbiters, the four trackers and the sixteen phys' port registers. That gives
-576 spare cells (1.04%) and 24 tie cells, 5,225 um2 in all, or 0.1% of the
-core.
+about 1% of the synthesized cells and place one cluster of 24 cells beside
+each of the 25 units where a late fix is most likely: the four arbiters, the
+four trackers, the sixteen phys' port registers and the register file's read
+mux with the AXI slave. That gives 600 spare cells (1.08% of 55,596) and 25
+tie cells, about 5,440 um2 in all, or 0.1% of the core.
+
+Release 1.0 had no cluster near the register file. Revision 1's register-map
+fix therefore took a mux from the phy 0 cluster, 747 um of new wire and
+seven masks (Revision 1). The register file's cluster was added in release
+2.0 for that kind of fix.
 
 =========  ===========  =====
 Cell       Per cluster  Total
 =========  ===========  =====
-inv_2      3            72
-buf_2      2            48
-nand2_2    3            72
-nor2_2     3            72
-and2_2     1            24
-or2_2      1            24
-nand3_1    1            24
-nor3_1     1            24
-a21oi_2    2            48
-o21ai_2    2            48
-xor2_2     1            24
-xnor2_2    1            24
-mux2_2     1            24
-sdfxtp_1   2            48
-Total      24           576
+inv_2      3            75
+buf_2      2            50
+nand2_2    3            75
+nor2_2     3            75
+and2_2     1            25
+or2_2      1            25
+nand3_1    1            25
+nor3_1     1            25
+a21oi_2    2            50
+o21ai_2    2            50
+xor2_2     1            25
+xnor2_2    1            25
+mux2_2     1            25
+sdfxtp_1   2            50
+Total      24           600
 =========  ===========  =====
 
 - Most of the mix is two-input inverting gates, from which any small fix can
@@ -631,7 +636,11 @@ Total      24           576
   the four trackers together below the north band. A phy's cluster goes at
   the median of its port registers inside its own band, phys 0 to 7 in the
   north band and 8 to 15 in the south band. Port registers are the flops that
-  a phy pin meets through port buffers.
+  a phy pin meets through port buffers. The register file's cluster goes at
+  the median of the read mux and the AXI slave's cells, where the read mux is
+  the logic in the input cones of the slave's 32 read data registers. A
+  register-map fix breaks a term of that mux and joins a register select or
+  the read acknowledge, all of which lie there.
 - The cells of a cluster are named ``spare_<unit>_<nn>`` and its tie cell
   ``spare_<unit>_tie`` (``spare_phy9_04``, ``spare_tracker2_tie``).
 - Every input is tied low to the cluster's own conb_1, with the conb_1 padding
@@ -649,7 +658,8 @@ cluster whose mix differs from the table, an input not tied to the cluster's
 own tie cell (the flops' clock aside), an output that drives anything, a
 cluster spread more than 60 um from its centre, and one more than 100 um from
 the median of its unit, or outside the channel (arbiters and trackers) or its
-phy's band.
+phy's band. The register file's unit is the read mux and the AXI slave, found
+as the flow finds them.
 
 Power
 ~~~~~

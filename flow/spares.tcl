@@ -117,6 +117,49 @@ foreach group {0 1 2 3} {
   }
 }
 
+# REGISTER FILE SITE
+# Register map changes land in the read mux between the register file and the
+# AXI slave's read data registers. One cluster stands at the median of the
+# read mux, the cells in the read data registers' input cones, and of the
+# slave's own cells.
+set read_side {}
+set pending {}
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  if { [string match u_axi_slave.* $name] } {
+    lappend read_side $inst
+  }
+  if { [regexp {^u_axi_slave\.rdata_q\[\d+\]} $name] } {
+    lappend pending [[$inst findITerm D] getNet]
+  }
+}
+if { [llength $pending] != 32 } {
+  utl::error FLW 975 "found [llength $pending] read data registers, not 32"
+}
+set seen [dict create]
+while { [llength $pending] > 0 } {
+  set pending [lassign $pending net]
+  if { $net eq "NULL" || [dict exists $seen [$net getId]] } {
+    continue
+  }
+  dict set seen [$net getId] 1
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    continue
+  }
+  set inst [$driver getInst]
+  if { [is_register $inst] || [[$inst getMaster] isBlock] } {
+    continue
+  }
+  lappend read_side $inst
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend pending [$iterm getNet]
+    }
+  }
+}
+dict set sites regfile [middle $read_side]
+
 # BAND SITES
 # Each phy gets a cluster at the median of its port registers within its own
 # band, phys 0 to 7 in the north band and 8 to 15 in the south band.

@@ -788,8 +788,9 @@ pass ends [format "every chain's closing gate within %.1f um of its scan_out pin
 # A cluster is named spare_<unit>_<index>, with its tie cell spare_<unit>_tie.
 # Every input is tied to that cell's output, but a flop's clock, which is on
 # clk, and every output is open. Arbiter and tracker clusters lie in the
-# channel beside the unit's median cell, and phy clusters in the phy's own
-# band beside the median of its port registers there.
+# channel beside the unit's median cell, phy clusters in the phy's own band
+# beside the median of its port registers there, and the register file's
+# cluster beside the median of the read mux and the AXI slave.
 set spare_mix {
   inv_2 3 buf_2 2 nand2_2 3 nor2_2 3 and2_2 1 or2_2 1 nand3_1 1 nor3_1 1
   a21oi_2 2 o21ai_2 2 xor2_2 1 xnor2_2 1 mux2_2 1 sdfxtp_1 2
@@ -803,6 +804,7 @@ foreach group {0 1 2 3} {
 for { set phy 0 } { $phy < 16 } { incr phy } {
   lappend spare_units phy$phy
 }
+lappend spare_units regfile
 set planned_cells 0
 dict for {kind count} $spare_mix {
   incr planned_cells $count
@@ -883,9 +885,46 @@ foreach {unit registers} [expr {[info exists port_registers] ? $port_registers :
     dict lappend unit_y $unit [lindex $point 1]
   }
 }
+# The read mux is the logic in the input cones of the AXI slave's read data
+# registers.
+set pending {}
+foreach inst $cells {
+  set name [string map {\\ {}} [$inst getName]]
+  if { [string match u_axi_slave.* $name] } {
+    lassign [box_of $inst] lx ly ux uy
+    dict lappend unit_x regfile [expr {($lx + $ux) / 2}]
+    dict lappend unit_y regfile [expr {($ly + $uy) / 2}]
+  }
+  if { [regexp {^u_axi_slave\.rdata_q\[\d+\]} $name] } {
+    lappend pending [[$inst findITerm D] getNet]
+  }
+}
+set seen [dict create]
+while { [llength $pending] > 0 } {
+  set pending [lassign $pending net]
+  if { $net == "NULL" || [dict exists $seen [$net getId]] } {
+    continue
+  }
+  dict set seen [$net getId] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isOutputSignal] || [is_register $inst] || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    lassign [box_of $inst] lx ly ux uy
+    dict lappend unit_x regfile [expr {($lx + $ux) / 2}]
+    dict lappend unit_y regfile [expr {($ly + $uy) / 2}]
+    foreach input [$inst getITerms] {
+      if { [$input isInputSignal] } {
+        lappend pending [$input getNet]
+      }
+    }
+  }
+}
+
 foreach inst $cells {
   set name [$inst getName]
-  if { [regexp {^spare_([a-z]+\d+)_(tie|\d+)$} $name -> unit index] } {
+  if { [regexp {^spare_([a-z]+\d*)_(tie|\d+)$} $name -> unit index] } {
     if { $unit ni $spare_units } {
       fail spares "$name belongs to no planned cluster"
     } elseif { $index eq "tie" } {
@@ -989,6 +1028,8 @@ foreach unit $spare_units {
       fail spares [format "cluster %s at (%.1f, %.1f) is outside the %s band" $unit $centre_x $centre_y $band]
     }
     dict incr places "the $band band"
+  } elseif { $unit eq "regfile" } {
+    dict incr places "the register file"
   } else {
     if { $centre_x < $channel_lx || $centre_x > $channel_ux } {
       fail spares [format "cluster %s at x = %.1f um is outside the channel (%.1f to %.1f um)" \
