@@ -90,7 +90,7 @@ reset-sim-test:
 
 # The router's hold repair names each buffer it inserts hold and a number
 HOLD_PREFIX := hold
-HOLD_AREA_LIMIT := 8
+HOLD_AREA_LIMIT := 6
 HOLD_LAYOUTS = $(wildcard $(RESULTS)/5_route.odb.def $(RESULTS)/4_cts.odb.def)
 DEF ?= $(or $(wildcard $(RESULTS)/6_final.def),$(if $(HOLD_LAYOUTS),$(shell ls -t $(HOLD_LAYOUTS) | head -1)))
 
@@ -104,14 +104,16 @@ hold-area-test: views
 	mkdir -p $(CHECKS_DIR)
 	$(MAKE) --no-print-directory hold-area DEF=tests/cases/hold_heavy.def > $(CHECKS_DIR)/hold_area_test.log 2>&1 \
 	  && { echo "hold area passed a layout with too many hold buffers"; exit 1; } || true
-	grep "^hold area: 3 hold buffers, 30 of 304 um2 cell area, 9.88% (limit 8%), failed" \
+	grep "^hold area: 3 hold buffers, 30 of 304 um2 cell area, 9.88% (limit 6%), failed" \
 	  $(CHECKS_DIR)/hold_area_test.log
 	@echo "hold area test: the share over the limit was found, passed"
 
 # CLOCK FIGURES
 
 # Insertion delay and skew of both trees from the whole sign-off run's extraction,
-# one corner a session. The SRAM view is typical at both corners.
+# one corner a session, with the port registers' distance from their tree's mean
+# and the phase of the two trees at the crossing registers, each against its
+# bound. The SRAM view is typical at both corners.
 CLOCK_FIGURES_DIR ?= $(CHECKS_DIR)/clock_figures
 CLOCK_FIGURES_DEF ?= $(FINAL_DEF)
 FAST_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -125,9 +127,9 @@ clock-figures: views
 	    SPEF=$(SIGNOFF_RUN_DIR)/parasitics/$$corner.spef CORNER=$$corner \
 	    timeout 900 openroad -no_init -exit scripts/clock_figures.tcl > $(CLOCK_FIGURES_DIR)/$$corner.log 2>&1 || status=1; \
 	  grep -h "^clock figures" $(CLOCK_FIGURES_DIR)/$$corner.log || true; \
-	  grep -q "^clock figures $$corner: .*, passed$$" $(CLOCK_FIGURES_DIR)/$$corner.log || status=1; \
+	  grep -q "^clock figures $$corner: every figure against its bound, passed$$" $(CLOCK_FIGURES_DIR)/$$corner.log || status=1; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "clock figures: incomplete (see $(CLOCK_FIGURES_DIR)), failed"; exit 1; fi
+	if [ $$status -ne 0 ]; then echo "clock figures: a figure is missing or out of bound (see $(CLOCK_FIGURES_DIR)), failed"; exit 1; fi
 
 # Without the sign-off run's extraction the figures must not be given. The case's
 # layout stands in for one, so that the test needs no flow run.

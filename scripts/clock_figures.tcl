@@ -50,6 +50,21 @@ foreach port [all_outputs] {
 if { [llength $data_inputs] == 0 || [llength $data_outputs] == 0 } {
   fail "no data ports found in $::env(DEF)"
 }
+# CROSSING REGISTERS
+# Registers at either end of a path between the two clocks
+set crossing_cells {}
+foreach {from to} {core_clk axi_clk axi_clk core_clk} {
+  foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+      dict set crossing_cells [get_full_name [$pin instance]] 1
+    }
+  }
+}
+if { [dict size $crossing_cells] == 0 } {
+  fail "no paths between core_clk and axi_clk in $::env(DEF)"
+}
+
 set port_cells {}
 foreach inst [concat \
     [get_fanout -from $data_inputs -endpoints_only -only_cells -flat] \
@@ -81,23 +96,51 @@ foreach pin $register_pins {
   if { [dict exists $port_cells $inst] } {
     dict lappend arrivals $clock,port $time
   }
+  if { [dict exists $crossing_cells $inst] } {
+    dict lappend arrivals $clock,crossing $time
+  }
 }
 
 # FIGURES
+# Each tree's mean is taken over all its registers, as the port budgets are
+set port_bound 0.35
+set phase_bound 0.2
+set status passed
 set means {}
 foreach clock {core_clk axi_clk} {
-  foreach group {port all} {
+  foreach group {port crossing all} {
     if { ![dict exists $arrivals $clock,$group] } {
       fail "$clock reaches no $group registers"
     }
     set times [dict get $arrivals $clock,$group]
+    dict set means $clock,$group [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  }
+  set mean [dict get $means $clock,all]
+  foreach group {port all} {
+    set times [dict get $arrivals $clock,$group]
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
-    set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
-    dict set means $clock,$group $mean
     puts [format "clock figures %s: %s at %d %s registers, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
-      $::env(CORNER) $clock [llength $times] $group $low $high $mean [expr { $high - $low }]]
+      $::env(CORNER) $clock [llength $times] $group $low $high [dict get $means $clock,$group] [expr { $high - $low }]]
   }
+  set times [dict get $arrivals $clock,port]
+  set offset [expr { max($mean - [tcl::mathfunc::min {*}$times], [tcl::mathfunc::max {*}$times] - $mean) }]
+  set verdict [expr { $offset > $port_bound ? "failed" : "passed" }]
+  if { $verdict eq "failed" } {
+    set status failed
+  }
+  puts [format "clock figures %s: %s port registers within %.3f ns of the tree's mean of %.3f ns (bound %.2f ns), %s" \
+    $::env(CORNER) $clock $offset $mean $port_bound $verdict]
 }
-puts [format "clock figures %s: mean arrival at the port registers, axi_clk less core_clk, %.3f ns, passed" \
-  $::env(CORNER) [expr { [dict get $means axi_clk,port] - [dict get $means core_clk,port] }]]
+set phase [expr { [dict get $means axi_clk,crossing] - [dict get $means core_clk,crossing] }]
+set verdict [expr { abs($phase) > $phase_bound ? "failed" : "passed" }]
+if { $verdict eq "failed" } {
+  set status failed
+}
+puts [format "clock figures %s: mean arrival at %d AXI and %d core crossing registers, axi_clk less core_clk, %.3f ns (bound %.2f ns), %s" \
+  $::env(CORNER) [llength [dict get $arrivals axi_clk,crossing]] [llength [dict get $arrivals core_clk,crossing]] \
+  $phase $phase_bound $verdict]
+puts "clock figures $::env(CORNER): every figure against its bound, $status"
+if { $status ne "passed" } {
+  exit 1
+}

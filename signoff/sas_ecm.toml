@@ -114,3 +114,23 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/tracker_full_early.patch"
 fails = "bench"
+
+# MARGINS
+# Release 2.0 keeps these margins over the limits. The power bound is release
+# 1.0's workload power of 142.8 mW and 2% more.
+
+[[goal]]
+figure = "setup_slack_func_ss_100C_1v60_ns"
+min = 0.25
+
+[[goal]]
+figure = "hold_slack_func_ff_n40C_1v95_ns"
+min = 0.10
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.35
+
+[[goal]]
+figure = "power_mw"
+max = 145.68
