@@ -58,8 +58,8 @@ include tools/tools.mk
 
 all: place
 
-ci: audit-test floorplan-check-test clock-figures-test eco-splice-test bench rev1-bench-ci synth place audit-placed \
-	floorplan-check early equivalence
+ci: audit-test floorplan-check-test clock-figures-test eco-splice-test bench synth place \
+	audit-placed floorplan-check early equivalence
 
 # STAGES
 
@@ -278,13 +278,6 @@ picture:
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 	convert $(BUILD)/picture.png -resize 700x -colors 64 $(PICTURE)
 
-# Revision 1's wires near the AXI slave, with every other net's wiring left out
-rev1-picture:
-	QT_QPA_PLATFORM=offscreen DEF=$(REV1_DEF) PNG=$(BUILD)/rev1_picture.png MICRONS_PER_PIXEL=0.4 \
-	  AREA="1050 1480 1320 1790" NETS=$(REV1_ECO_DIR)/touched.txt \
-	  openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/rev1_picture.log 2>&1
-	convert $(BUILD)/rev1_picture.png -resize 600x -colors 64 runs/rev1-eco.png
-
 # HAND-OFF VIEWS
 
 # The views come from the layout that the whole sign-off judged, and its parasitics from the run's
@@ -353,151 +346,9 @@ handoff: views
 	cd $(HANDOFF_DIR) && for view in gds lef v pg.v $(foreach item,$(HANDOFF_CORNERS),$(item).lib $(item).spef) \
 	  $(foreach mode,$(HANDOFF_MODES),$(mode).sdc); do test -s $(TOP).$$view; done && ls -l $(TOP).*
 
-# REVISION 1
+# METAL-ONLY REVISIONS
 
-# Revision 1 is a metal-only change of release 1.0. The patches apply to a copy of the sources,
-# so that rtl/ and tb/ stay those of release 1.0 and the base targets still rebuild it.
-REV1_DIR := $(BUILD)/rev1
-REV1_PATCHES := $(sort $(wildcard eco/rev1/*.patch))
-REV1_RTL = $(addprefix $(REV1_DIR)/,$(RTL_SOURCES))
-REV1_SYNTH_DIR := $(REV1_DIR)/synth
-REV1_NETLIST := $(REV1_SYNTH_DIR)/$(TOP).v
-REV1_CONFIG := signoff/$(TOP)_rev1.toml
-REV1_RUN_DIR := $(BUILD)/signoff/$(TOP)_rev1
-
-.PHONY: rev1-sources rev1-synth do-rev1-synth rev1-bench rev1-bench-ci
-
-rev1-sources:
-	rm -rf $(REV1_DIR)/rtl $(REV1_DIR)/tb && mkdir -p $(REV1_DIR)
-	cp -r rtl tb $(REV1_DIR)/
-	for patch in $(REV1_PATCHES); do patch -p1 --forward --no-backup-if-mismatch -d $(REV1_DIR) < $$patch; done
-	! find $(REV1_DIR)/rtl $(REV1_DIR)/tb -name "*.rej" -o -name "*.orig" | grep .
-
-rev1-synth: rev1-sources cells views
-	$(call staged,rev1-synth,$(REV1_RTL) tools/synth.tcl $(FUNC_SDC) $(CELL_DIR)/dont_use.txt $(SRAM_LIB) $(SRAM_LEF),\
-	  TRACKER_DEPTH=$(TRACKER_DEPTH),$(REV1_NETLIST))
-	tclsh scripts/cell_list.tcl audit $(REV1_NETLIST)
-
-do-rev1-synth: SYNTH_DIR := $(REV1_SYNTH_DIR)
-do-rev1-synth: RTL_SOURCES := $(REV1_RTL)
-do-rev1-synth:
-	$(run_synthesis)
-
-# The change is wired from spare cells on release 1.0's final layout, which must be the one
-# whose digest the revision was made on. make rev1-base-digest wrote the digest from the
-# layout of the release commit.
-REV1_BASE_DIGEST := eco/rev1/base_def.sha256
-REV1_RESULTS := $(FLOW_WORK)/results/sky130hd/$(TOP)/rev1
-REV1_ECO_DIR := $(REV1_DIR)/eco
-REV1_DEF := $(REV1_RESULTS)/6_final.def
-REV1_GDS := $(REV1_RESULTS)/6_final.gds
-REV1_FINAL_NETLIST := $(REV1_RESULTS)/6_final.v
-REV1_LAYERS := li1 mcon met1 via met2 via2 met3
-ECO_THREADS := 4
-ECO_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
-
-.PHONY: rev1-eco do-rev1-eco rev1-digest-test rev1-base-digest eco-splice-test
-
-rev1-base-digest: gds
-	echo "$$(sha256sum < $(FINAL_DEF) | cut -d' ' -f1)  release 1.0 final DEF, written by make rev1-base-digest" \
-	  > $(REV1_BASE_DIGEST)
-
-define check_base_digest
-	@digest=$$(sha256sum < $(1) | cut -d' ' -f1); base=$$(cut -d' ' -f1 $(REV1_BASE_DIGEST)); \
-	if [ "$$digest" != "$$base" ]; then \
-	  echo "rev1 eco: $(1) has digest $$digest, not release 1.0's $$base, stopped"; exit 1; \
-	fi; \
-	echo "rev1 eco: $(1) is release 1.0's final layout ($$digest)"
-endef
-
-rev1-eco: gds views
-	$(call staged,rev1-eco,$(FINAL_DEF) $(REV1_BASE_DIGEST) eco/rev1/eco.tcl eco/rev1/finish.tcl eco/splice_def.py \
-	  $(RESULTS)/6_1_fill.sdc $(STREAM_TECH) flow/final_pins.py flow/final_fill.py,$(REV1_LAYERS),$(REV1_GDS))
-
-do-rev1-eco:
-	$(call check_base_digest,$(FINAL_DEF))
-	rm -rf $(REV1_ECO_DIR) $(REV1_RESULTS) && mkdir -p $(REV1_ECO_DIR) $(REV1_RESULTS)
-	ECO_LEFS="$(ECO_LEFS)" ECO_BASE_DEF=$(FINAL_DEF) ECO_DIR=$(REV1_ECO_DIR) ECO_THREADS=$(ECO_THREADS) \
-	ECO_LAYERS="$(REV1_LAYERS)" $(call run_router_script,eco/rev1/eco.tcl,$(REV1_ECO_DIR)/eco.log,$(ECO_THREADS))
-	grep -h "FLW-09" $(REV1_ECO_DIR)/eco.log
-	python3 eco/splice_def.py $(REV1_ECO_DIR)/edited.def $(REV1_ECO_DIR)/routed.def $(REV1_ECO_DIR)/touched.txt \
-	  $(REV1_ECO_DIR)/spliced.def
-	ECO_LEFS="$(ECO_LEFS)" ECO_DIR=$(REV1_ECO_DIR) ECO_DB=$(REV1_RESULTS)/6_1_fill.odb \
-	  $(call run_router_script,eco/rev1/finish.tcl,$(REV1_ECO_DIR)/finish.log,$(ECO_THREADS))
-	grep -h "FLW-09\|ANT-000" $(REV1_ECO_DIR)/finish.log
-	cp $(RESULTS)/6_1_fill.sdc $(REV1_RESULTS)/6_1_fill.sdc
-	$(FLOW_MAKE) FLOW_VARIANT=rev1 do-6_report
-	$(FLOW_MAKE) FLOW_VARIANT=rev1 KLAYOUT_TECH_FILE=$(abspath $(STREAM_TECH)) do-gds
-	$(call copy_pin_shapes,$(REV1_GDS))
-	$(PYTHON_EXE) flow/final_fill.py $(REV1_GDS)
-
-# The splice must refuse a touched net that is still routed in the edited layout, and one whose
-# pins differ between the two layouts
-eco-splice-test:
-	mkdir -p $(BUILD)/eco_splice_test
-	! python3 eco/splice_def.py tests/cases/splice_routed.def tests/cases/splice_routed.def \
-	  tests/cases/splice_nets.txt $(BUILD)/eco_splice_test/out.def 2> $(BUILD)/eco_splice_test/wired.log
-	grep "^net touched still has wiring in tests/cases/splice_routed.def" $(BUILD)/eco_splice_test/wired.log
-	! python3 eco/splice_def.py tests/cases/splice_edited.def tests/cases/splice_routed.def \
-	  tests/cases/splice_nets.txt $(BUILD)/eco_splice_test/out.def 2> $(BUILD)/eco_splice_test/pins.log
-	grep "^net touched has other pins in tests/cases/splice_routed.def" $(BUILD)/eco_splice_test/pins.log
-	@echo "eco splice test: the routed net and the changed pins were refused, passed"
-
-# A copy of the base layout with one cell moved by a site must stop the stage
-rev1-digest-test:
-	mkdir -p $(REV1_DIR)/digest_test
-	sed 's/^\(    - spare_phy0_21 .* ( \)1144020 /\11144480 /' $(FINAL_DEF) > $(REV1_DIR)/digest_test/6_final.def
-	grep -q "^    - spare_phy0_21 .* ( 1144480 " $(REV1_DIR)/digest_test/6_final.def
-	$(MAKE) --no-print-directory do-rev1-eco FINAL_DEF=$(REV1_DIR)/digest_test/6_final.def \
-	  REV1_ECO_DIR=$(REV1_DIR)/digest_test/eco REV1_RESULTS=$(REV1_DIR)/digest_test/results \
-	  > $(REV1_DIR)/digest_test/test.log 2>&1 && { echo "the ECO stage ran on a changed layout"; exit 1; } || true
-	grep "^rev1 eco: .*/digest_test/6_final.def has digest [0-9a-f]*, not release 1.0's .*, stopped" \
-	  $(REV1_DIR)/digest_test/test.log
-	! test -e $(REV1_DIR)/digest_test/eco
-	@echo "rev1 digest test: the ECO stage stopped on a moved cell, passed"
-
-# The layout's netlist against the patched RTL, with the hints of release 1.0's synthesis that
-# the layout was built from
-.PHONY: rev1-equivalence do-rev1-equivalence
-
-rev1-equivalence: rev1-synth rev1-eco
-	$(MAKE) --no-print-directory do-rev1-equivalence
-
-do-rev1-equivalence: RTL_SOURCES := $(REV1_RTL)
-do-rev1-equivalence:
-	$(call write_reference,$(REV1_DIR)/reference/$(TOP).v)
-	$(call run_equivalence,$(REV1_DIR)/equivalence,$(REV1_DIR)/reference/$(TOP).v,$(REV1_FINAL_NETLIST),$(SYNTH_DIR)/hints)
-
-# Release 1.0 is rebuilt, the ECO applied and revision 1 signed off. As for release 1.0, the
-# project's own checks run first, and a failure among them fails the target after the run.
-REV1_CHECKS_DIR = $(CHECKS_DIR)/rev1
-
-.PHONY: rev1-signoff rev1-audit handoff-rev1 rev1-picture
-
-rev1-audit: rev1-synth rev1-eco
-	tclsh scripts/cell_list.tcl audit -clocks "clk s_axi_aclk" $(REV1_DEF)
-
-rev1-signoff: rev1-synth rev1-eco
-	status=0; \
-	$(MAKE) --no-print-directory -k rev1-digest-test rev1-audit rev1-equivalence scan-shift reset-sim hold-area \
-	  NETLIST=$(REV1_FINAL_NETLIST) DEF=$(REV1_DEF) RESET_SIM_ROOT=$(REV1_DIR) \
-	  SCAN_SHIFT_DIR=$(REV1_CHECKS_DIR)/scan_shift RESET_SIM_DIR=$(REV1_CHECKS_DIR)/reset_sim || status=1; \
-	signoff run $(REV1_CONFIG) --out $(REV1_RUN_DIR) || status=1; \
-	$(MAKE) --no-print-directory clock-figures SIGNOFF_RUN_DIR=$(REV1_RUN_DIR) CLOCK_FIGURES_DEF=$(REV1_DEF) \
-	  CLOCK_FIGURES_DIR=$(REV1_CHECKS_DIR)/clock_figures || status=1; \
-	exit $$status
-
-# Revision 1's views come from its own whole sign-off run
-handoff-rev1:
-	$(MAKE) --no-print-directory handoff FINAL_DEF=$(REV1_DEF) FINAL_GDS=$(REV1_GDS) \
-	  SIGNOFF_RUN_DIR=$(REV1_RUN_DIR) HANDOFF_DIR=$(BUILD)/handoff_rev1
-
-rev1-bench: rev1-sources
-	signoff run $(REV1_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench_rev1
-
-# CI judges revision 1's patched sources without its layout
-rev1-bench-ci: rev1-sources
-	signoff run $(REV1_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_rev1
+include eco/eco.mk
 
 # PROJECT CHECKS
 

@@ -687,11 +687,12 @@ X      ``eco_rev1_id_revision``                    to the OR's B input
 
 With the ID selected the mux passes the acknowledge, and bit 24 reads
 ``ack_q``, as the patched read mux gives. Otherwise it passes the counter term,
-which is low while the ID is selected. The ECO stage (``make rev1-eco``) finds
-these nets by query rather than by name: the select is the only net that
-reaches exactly the read data registers where the ID reads 1, the acknowledge
-is the nearest net of the acknowledge register's buffer tree with its polarity,
-and the broken term is the OR's input with the nearer driver.
+which is low while the ID is selected. The ECO stage
+(``make eco-layout ECO=rev1``) finds these nets by query rather than by name:
+the select is the only net that reaches exactly the read data registers where
+the ID reads 1, the acknowledge is the nearest net of the acknowledge
+register's buffer tree with its polarity, and the broken term is the OR's input
+with the nearer driver.
 
 - The mux is ``spare_phy0_21``. No cluster lies near the register file and the
   AXI slave, and of the 24 spare mux2 cells the phy 0 cluster's is nearest in

@@ -4,16 +4,23 @@ foreach lef $::env(ECO_LEFS) {
 read_def $::env(ECO_BASE_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set out $::env(ECO_DIR)
+set out $::env(ECO_WORK)
 set_thread_count $::env(ECO_THREADS)
 
 # The change may use only these layers, and touch only nets whose wiring lies on them
 set eco_layers $::env(ECO_LAYERS)
 set eco_routing_layers {}
 foreach layer $eco_layers {
-  if { [[[ord::get_db_tech] findLayer $layer] getType] eq "ROUTING" && $layer ne "li1" } {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  if { $tech_layer == "NULL" } {
+    utl::error FLW 970 "layer $layer is not in the technology"
+  }
+  if { [$tech_layer getType] eq "ROUTING" && $layer ne "li1" } {
     lappend eco_routing_layers $layer
   }
+}
+if { [llength $eco_routing_layers] == 0 } {
+  utl::error FLW 971 "no routing layer above li1 among $eco_layers"
 }
 
 proc plain_name { object } {
@@ -128,9 +135,27 @@ dict for {bit register} $registers {
 
 # NETS OF THE CHANGE
 
-# The ID reads 5345h in bits 15:0 and TRACKER_DEPTH (4) in bits 23:16, so its select alone
-# reaches the read data registers of these bits.
-set id_bits {0 2 6 8 9 12 14 18}
+# The ID reads 5345h in bits 15:0, the tracker depth in bits 23:16 and the base's layout
+# revision in bits 31:24, and its select alone reaches the read data registers of its ones
+set depth $::env(ECO_DEPTH)
+set base_revision [scan $::env(ECO_BASE_REVISION) %x]
+if { ![string is integer -strict $depth] || $depth < 1 || $depth > 255 || $base_revision eq ""
+  || $base_revision > 255 } {
+  utl::error FLW 972 "depth $depth or base revision $::env(ECO_BASE_REVISION)h is not a byte"
+}
+set id_word [expr {($base_revision << 24) | ($depth << 16) | 0x5345}]
+set id_bits {}
+for {set bit 0} {$bit < 32} {incr bit} {
+  if { ($id_word >> $bit) & 1 } {
+    lappend id_bits $bit
+  }
+}
+set eco_bit $::env(ECO_BIT)
+if { ![dict exists $registers $eco_bit] || $eco_bit in $id_bits } {
+  utl::error FLW 973 [format "bit %s is not one that the base's ID (%08Xh) reads low" $eco_bit $id_word]
+}
+utl::info FLW 974 [format "the base's ID reads %08Xh, so its select reaches bits %s" $id_word $id_bits]
+
 set select_candidates {}
 dict for {id bits} $reached {
   if { [lsort -integer -unique $bits] eq $id_bits } {
@@ -150,6 +175,9 @@ foreach net $select_candidates {
 }
 if { $select_net == "NULL" } {
   utl::error FLW 982 "no net reaches the ID's bits alone"
+}
+if { ![on_eco_layers $select_net] } {
+  utl::error FLW 975 "ID select [plain_name $select_net] is wired on [wire_layers $select_net], not on $eco_layers alone"
 }
 
 # The read acknowledge is taken from the register's own buffer tree, at a net of the
@@ -179,15 +207,28 @@ while { [llength $pending] > 0 } {
   }
 }
 
-# Bit 24 of the read data is an OR of two terms at its register. The term whose driver
-# stands nearest the OR is broken, so that the least wiring is taken up.
-set register [dict get $registers 24]
+if { [llength $ack_candidates] == 0 } {
+  utl::error FLW 976 "no net of the read acknowledge's polarity is wired on $eco_layers alone"
+}
+
+# The bit's read data is an OR of terms at its register, behind any buffers. The term whose
+# driver stands nearest the OR is broken, so that the least wiring is taken up.
+set register [dict get $registers $eco_bit]
 set gate [driver_of [[$register findITerm D] getNet]]
-if { ![string match or2_* [kind_of $gate]] } {
-  utl::error FLW 983 "bit 24's register is driven by [kind_of $gate], not an OR"
+while { $gate != "NULL" && [regexp {^(buf|dlygate)} [kind_of $gate]] } {
+  set gate [driver_of [[$gate findITerm A] getNet]]
+}
+if { $gate == "NULL" || ![regexp {^or[234]_} [kind_of $gate]] } {
+  utl::error FLW 983 "bit $eco_bit's register is not driven by an OR"
+}
+set gate_pins {}
+foreach iterm [$gate getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend gate_pins [[$iterm getMTerm] getName]
+  }
 }
 set break_pin ""
-foreach pin {A B} {
+foreach pin [lsort $gate_pins] {
   set net [[$gate findITerm $pin] getNet]
   if { [llength [$net getITerms]] != 2 || ![on_eco_layers $net] } {
     continue
@@ -205,13 +246,17 @@ set term_net [[$gate findITerm $break_pin] getNet]
 
 # SPARE MUX
 
-# The spare mux whose inputs and output lie nearest in sum is taken
+# Of the free spare muxes whose tie net is wired on the layers, the one whose inputs and output
+# lie nearest in sum is taken
+set spares $::env(ECO_SPARES)
 set mux NULL
 foreach inst [$block getInsts] {
-  if { ![regexp {^spare_.*_\d+$} [plain_name $inst]] || ![string match mux2_* [kind_of $inst]] } {
+  set name [plain_name $inst]
+  if { ![regexp {^spare_.*_\d+$} $name] || ![string match $spares $name] || ![string match mux2_* [kind_of $inst]] } {
     continue
   }
-  if { [[$inst findITerm X] getNet] != "NULL" } {
+  set tie [[$inst findITerm S] getNet]
+  if { [[$inst findITerm X] getNet] != "NULL" || $tie == "NULL" || ![on_eco_layers $tie] } {
     continue
   }
   set ack_net NULL
@@ -231,7 +276,7 @@ foreach inst [$block getInsts] {
   }
 }
 if { $mux == "NULL" } {
-  utl::error FLW 985 "no free spare mux"
+  utl::error FLW 985 "no free spare mux among $spares with its tie net on $eco_layers"
 }
 set ack_net $mux_ack_net
 set tie_net [[$mux findITerm S] getNet]
@@ -240,12 +285,12 @@ utl::info FLW 986 [format "spare %s, about %.0f um from the nets it joins" [plai
 
 # CHANGE
 
-# The mux passes the acknowledge while the ID is selected, and bit 24's term otherwise:
-# read data bit 24 becomes ack AND (ID select OR the counter term), so the ID reads 01h in bits 31:24.
+# The mux passes the acknowledge while the ID is selected, and the broken term otherwise, so
+# that the bit reads ack AND (ID select OR the term) and the ID reads it high
 foreach pin {A0 A1 S} {
   [$mux findITerm $pin] disconnect
 }
-set revision_net [odb::dbNet_create $block eco_rev1_id_revision]
+set revision_net [odb::dbNet_create $block eco_$::env(ECO_NAME)_id_revision]
 [$gate findITerm $break_pin] disconnect
 [$gate findITerm $break_pin] connect $revision_net
 [$mux findITerm X] connect $revision_net
@@ -346,8 +391,12 @@ foreach net $touched {
     [wire_layers $net]]
 }
 close $channel
+set added [expr {double($after - $before) / $dbu}]
 utl::info FLW 991 [format "touched nets: %.2f um of wire before, %.2f um after, %.2f um added" \
-  [expr {double($before) / $dbu}] [expr {double($after) / $dbu}] [expr {double($after - $before) / $dbu}]]
+  [expr {double($before) / $dbu}] [expr {double($after) / $dbu}] $added]
+if { $::env(ECO_MAX_ADDED_UM) ne "" && $added >= $::env(ECO_MAX_ADDED_UM) } {
+  utl::error FLW 977 [format "the change adds %.2f um of wire, not under %s um" $added $::env(ECO_MAX_ADDED_UM)]
+}
 
 # Only the touched nets' wiring is written, since the held wiring is spliced from the edited layout
 foreach net [$block getNets] {

@@ -1,11 +1,11 @@
 foreach lef $::env(ECO_LEFS) {
   read_lef $lef
 }
-read_def $::env(ECO_DIR)/spliced.def
+read_def $::env(ECO_WORK)/spliced.def
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set channel [open $::env(ECO_DIR)/touched.txt]
+set channel [open $::env(ECO_WORK)/touched.txt]
 set touched {}
 foreach name [split [string trim [read $channel]] \n] {
   set net [$block findNet $name]
@@ -71,9 +71,9 @@ foreach layer [dict keys $keepout] {
 # ANTENNAS
 
 # A diode would be a base-layer change, so a violation on the new wiring stops the stage
-set violations [check_antennas -report_file $::env(ECO_DIR)/antenna.rpt]
+set violations [check_antennas -report_file $::env(ECO_WORK)/antenna.rpt]
 if { $violations != 0 } {
-  utl::error FLW 994 "$violations antenna violations after the change (see $::env(ECO_DIR)/antenna.rpt)"
+  utl::error FLW 994 "$violations antenna violations after the change (see $::env(ECO_WORK)/antenna.rpt)"
 }
 
 write_db $::env(ECO_DB)
