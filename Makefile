@@ -58,7 +58,7 @@ include tools/tools.mk
 
 all: place
 
-ci: audit-test floorplan-check-test clock-figures-test eco-splice-test bench synth place \
+ci: audit-test floorplan-check-test clock-figures-test eco-splice-test eco-layers-test bench synth place \
 	audit-placed floorplan-check early equivalence
 
 # STAGES

@@ -4,7 +4,7 @@
 # eco/NAME holds the patches to a copy of the sources, the bench's design file, the digest of the
 # base's final DEF and revision.mk, and every target below takes the folder's name as ECO=NAME.
 ECO ?=
-ECO_GOALS := $(filter-out eco-splice-test,$(filter eco-% do-eco-%,$(MAKECMDGOALS)))
+ECO_GOALS := $(filter-out eco-splice-test eco-layers-test,$(filter eco-% do-eco-%,$(MAKECMDGOALS)))
 ifneq ($(ECO_GOALS),)
 ifeq ($(wildcard eco/$(ECO)/revision.mk),)
 $(error $(ECO_GOALS) takes a revision under eco/, named by ECO=NAME)
@@ -51,7 +51,8 @@ ECO_THREADS := 4
 ECO_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 
 .PHONY: eco-sources eco-synth do-eco-synth eco-base-digest do-eco-base-digest eco-layout do-eco-layout \
-	eco-digest-test eco-equivalence do-eco-equivalence eco-judge eco-bench eco-picture eco-splice-test
+	eco-digest-test eco-equivalence do-eco-equivalence eco-judge eco-bench eco-picture eco-splice-test \
+	eco-layers-test
 
 # SOURCES
 
@@ -161,6 +162,25 @@ eco-splice-test:
 	  tests/cases/splice_nets.txt $(BUILD)/eco_splice_test/out.def 2> $(BUILD)/eco_splice_test/pins.log
 	grep "^net touched has other pins in tests/cases/splice_routed.def" $(BUILD)/eco_splice_test/pins.log
 	@echo "eco splice test: the routed net and the changed pins were refused, passed"
+
+# The case's touched net runs on met3 and its other net on met4. The finishing step must stop on
+# the touched net for a change on met2 and below, and pass the case for one up to met3.
+ECO_LAYERS_TEST := $(BUILD)/eco_layers_test
+
+eco-layers-test: views
+	rm -rf $(ECO_LAYERS_TEST) && mkdir -p $(ECO_LAYERS_TEST)
+	cp tests/cases/eco_layers.def $(ECO_LAYERS_TEST)/spliced.def
+	cp tests/cases/eco_layers_nets.txt $(ECO_LAYERS_TEST)/touched.txt
+	( ECO_LEFS="$(ECO_LEFS)" ECO_WORK=$(ECO_LAYERS_TEST) ECO_LAYERS="li1 mcon met1 via met2" \
+	  ECO_DB=$(ECO_LAYERS_TEST)/met2.odb $(call run_router_script,eco/finish.tcl,$(ECO_LAYERS_TEST)/met2.log,1) ) \
+	  && { echo "the finishing step passed wiring on met3 for a change on met2 and below"; exit 1; } || true
+	grep "FLW-0979.* net touched is wired on met3 via2$$" $(ECO_LAYERS_TEST)/met2.log
+	grep "FLW-0978.* 1 of 1 touched nets are wired outside the layers li1 mcon met1 via met2$$" $(ECO_LAYERS_TEST)/met2.log
+	! test -e $(ECO_LAYERS_TEST)/met2.odb
+	ECO_LEFS="$(ECO_LEFS)" ECO_WORK=$(ECO_LAYERS_TEST) ECO_LAYERS="li1 mcon met1 via met2 via2 met3" \
+	ECO_DB=$(ECO_LAYERS_TEST)/met3.odb $(call run_router_script,eco/finish.tcl,$(ECO_LAYERS_TEST)/met3.log,1)
+	test -s $(ECO_LAYERS_TEST)/met3.odb
+	@echo "eco layers test: wiring on met3 was refused for met2 and below and passed up to met3, passed"
 
 # EQUIVALENCE
 

@@ -19,31 +19,49 @@ foreach name [split [string trim [read $channel]] \n] {
 }
 close $channel
 
-# FILL
+# NEW WIRING
 
-# Metal fill that the new wires cross or crowd is removed. Fill is only taken away, on the
-# layers of the change, so that the other masks keep theirs.
-set clearance [expr {int(0.3 * $dbu)}]
 set keepout [dict create]
+set outside [dict create]
 set shapes [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 foreach net $touched {
   $shapes begin [$net getWire]
   while { [$shapes next $shape] } {
+    set boxes {}
     if { [$shape isVia] } {
       lassign [$shape getViaXY] x y
       set via [expr {[$shape getTechVia] != "NULL" ? [$shape getTechVia] : [$shape getVia]}]
       foreach box [$via getBoxes] {
-        dict lappend keepout [[$box getTechLayer] getName] \
+        lappend boxes [[$box getTechLayer] getName] \
           [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
       }
     } else {
       set box [$shape getBox]
-      dict lappend keepout [[$shape getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend boxes [[$shape getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach {layer box} $boxes {
+      dict lappend keepout $layer $box
+      if { $layer ni $::env(ECO_LAYERS) } {
+        dict set outside [string map {\\ {}} [$net getName]] $layer 1
+      }
     }
   }
 }
 
+# Every other mask must stay as the base drew it
+dict for {name layers} $outside {
+  utl::warn FLW 979 "net $name is wired on [lsort [dict keys $layers]]"
+}
+if { [dict size $outside] > 0 } {
+  utl::error FLW 978 "[dict size $outside] of [llength $touched] touched nets are wired outside the layers [join $::env(ECO_LAYERS) { }]"
+}
+
+# FILL
+
+# Metal fill that the new wires cross or crowd is removed. Fill is only taken away, on the
+# layers of the change, so that the other masks keep theirs.
+set clearance [expr {int(0.3 * $dbu)}]
 set removed [dict create]
 foreach fill [$block getFills] {
   set layer [[$fill getTechLayer] getName]
