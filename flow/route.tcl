@@ -53,3 +53,6 @@ if { $removed + $swapped > 0 } {
   detailed_route {*}$::all_args
 }
 
+
+# CLOCK TRIM
+source [file join [file dirname $::env(POST_DETAIL_ROUTE_TCL)] clock_trim.tcl]
