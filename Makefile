@@ -39,7 +39,7 @@ PLACED_DEF := $(PLACED).def
 PLACED_NETLIST := $(PLACED).v
 FLOORPLAN_DEF := $(RESULTS)/2_floorplan.odb.def
 # The stages after placement have settings and hooks of their own, which leave placement as it is
-BACKEND_SETTINGS = flow/backend.mk $(sort $(wildcard flow/cts*.tcl flow/post_cts.tcl flow/grt*.tcl \
+BACKEND_SETTINGS = flow/backend.mk $(sort $(wildcard flow/cts*.tcl flow/post_cts.tcl flow/grt*.tcl flow/clock_trim*.tcl \
 	flow/route*.tcl flow/eco*.tcl flow/final*.tcl))
 FLOW_SETTINGS = flow/config.mk flow/floorplan.mk \
 	$(filter-out $(BACKEND_SETTINGS),$(sort $(wildcard flow/*.tcl))) $(FUNC_SDC) \
@@ -52,7 +52,7 @@ FINAL_GDS := $(RESULTS)/6_final.gds
 
 include tools/tools.mk
 
-.PHONY: all ci cells views synth do-synth floorplan do-floorplan place do-place cts do-cts grt do-grt \
+.PHONY: all ci cells views spares-picture synth do-synth floorplan do-floorplan place do-place cts do-cts grt do-grt \
 	route do-route final do-final gds do-gds signoff audit audit-placed audit-test \
 	floorplan-check floorplan-check-test equivalence early bench clean
 
@@ -277,6 +277,25 @@ picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DEF) PNG=$(BUILD)/picture.png MICRONS_PER_PIXEL=1.5 \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 	convert $(BUILD)/picture.png -resize 700x -colors 64 $(PICTURE)
+
+# The register file's spare cluster on the final layout, 300 um across at 0.4 um a pixel, with
+# only the cluster's tie net wired and a yellow box around the cluster
+SPARES_PICTURE ?= runs/regfile-spares.png
+
+spares-picture:
+	echo spare_regfile_low > $(BUILD)/spares_picture.nets
+	box=$$(awk '/^    - spare_regfile_[0-9]+ / { for (i = 1; i < NF; i++) if ($$i == "(") { x = $$(i + 1) / 1000; y = $$(i + 2) / 1000; \
+	  if (!n || x < x1) x1 = x; if (!n || x > x2) x2 = x; if (!n || y < y1) y1 = y; if (!n || y > y2) y2 = y; n++; break } } \
+	  END { if (n) printf "%d %d %d %d", x1, y1, x2 + 6, y2 + 3 }' $(FINAL_DEF)); \
+	test -n "$$box" || { echo "no spare_regfile cells in $(FINAL_DEF)"; exit 1; }; \
+	set -- $$box; \
+	left=$$((($$1 + $$3) / 2 - 150)); bottom=$$((($$2 + $$4) / 2 - 150)); \
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) PNG=$(BUILD)/spares_picture.png MICRONS_PER_PIXEL=0.4 \
+	  NETS=$(BUILD)/spares_picture.nets AREA="$$left $$bottom $$(($$left + 300)) $$(($$bottom + 300))" \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/spares_picture.log 2>&1; \
+	convert $(BUILD)/spares_picture.png -fill none -stroke yellow -strokewidth 4 \
+	  -draw "rectangle $$(( ($$1 - $$left) * 5 / 2 - 10 )),$$(( (300 - $$4 + $$bottom) * 5 / 2 - 10 )) $$(( ($$3 - $$left) * 5 / 2 + 10 )),$$(( (300 - $$2 + $$bottom) * 5 / 2 + 10 ))" \
+	  -resize 600x -colors 64 $(SPARES_PICTURE)
 
 # HAND-OFF VIEWS
 
