@@ -58,7 +58,7 @@ include tools/tools.mk
 
 all: place
 
-ci: audit-test floorplan-check-test clock-figures-test eco-splice-test bench rev1-bench-ci synth place audit-placed \
+ci: audit-test floorplan-check-test clock-figures-test eco-splice-test bench bench-revision-test rev1-bench-ci synth place audit-placed \
 	floorplan-check early equivalence
 
 # STAGES
@@ -258,6 +258,50 @@ early: place
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
+
+# The bench takes the expected layout revision from the LAYOUT_REVISION define in design.json.
+# One run built to expect another value must fail its ID read, and a bench built without the
+# define must not build. Both copies are written under build/ with a configuration of their own.
+REVISION_TEST_DIR := build/revision_test
+REVISION_TEST_RUN := +test=registers +seed=6
+
+define REVISION_COPIES
+import json, sys
+folder, run = sys.argv[1:]
+design = json.load(open("design.json"))
+bench = design["bench"]
+given = [d for d in bench.get("defines", []) if d.startswith("LAYOUT_REVISION=8'h")]
+if len(given) != 1:
+    sys.exit("design.json: the bench gives no single LAYOUT_REVISION=8'hNN define")
+others = [d for d in bench["defines"] if d not in given]
+value = int(given[0].split("'h")[1], 16)
+bench["plusargs"] = [run]
+bench["defines"] = others + ["LAYOUT_REVISION=8'h%02x" % (value ^ 1)]
+json.dump(design, open(folder + "/wrong.json", "w"), indent=2)
+bench["defines"] = others
+json.dump(design, open(folder + "/missing.json", "w"), indent=2)
+print("%02x %02x" % (value, value ^ 1))
+endef
+export REVISION_COPIES
+
+.PHONY: bench-revision-test
+bench-revision-test:
+	rm -rf $(REVISION_TEST_DIR) && mkdir -p $(REVISION_TEST_DIR)
+	python3 -c "$$REVISION_COPIES" $(REVISION_TEST_DIR) "$(REVISION_TEST_RUN)" > $(REVISION_TEST_DIR)/values
+	for copy in wrong missing; do \
+	  sed 's|^design = "design.json"$$|design = "$(REVISION_TEST_DIR)/'$$copy'.json"|' $(SIGNOFF_CONFIG) \
+	    > $(REVISION_TEST_DIR)/$$copy.toml; \
+	  grep -q '^design = "$(REVISION_TEST_DIR)/'$$copy'.json"$$' $(REVISION_TEST_DIR)/$$copy.toml; \
+	  signoff run $(REVISION_TEST_DIR)/$$copy.toml --only design,bench --out $(REVISION_TEST_DIR)/$$copy \
+	    > $(REVISION_TEST_DIR)/$$copy.log 2>&1 \
+	    && { echo "bench revision test: the $$copy copy passed"; exit 1; } || true; \
+	done
+	read value wrong < $(REVISION_TEST_DIR)/values; \
+	grep "ERROR cycle [0-9]*: ID layout revision $$value, expected $$wrong$$" \
+	  $(REVISION_TEST_DIR)/wrong/bench/run.*.log
+	grep "^FAIL  bench" $(REVISION_TEST_DIR)/wrong.log
+	grep "the bench does not build: .*LAYOUT_REVISION" $(REVISION_TEST_DIR)/missing.log
+	@echo "bench revision test: the wrong revision failed its ID read and the missing one stopped the build, passed"
 
 clean:
 	rm -rf $(CELL_DIR) $(VIEW_DIR) $(SYNTH_DIR) $(FLOW_WORK) $(STAMP_DIR) $(BUILD)/checks \

@@ -56,6 +56,9 @@
     "inc": [
       "tb"
     ],
+    "defines": [
+      "LAYOUT_REVISION=8'h10"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
