@@ -114,3 +114,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/tracker_full_early.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tracker_full_late.patch"
+fails = "bench"
