@@ -43,6 +43,7 @@ type
     blocked: Phy;
     blocker: Phy;
     expired: boolean;
+    recovered: boolean;                 -- won recovery, and its timer has not run out since
   end;
 
   Wire: record
@@ -150,6 +151,7 @@ begin
   undefine tracker[g][i].blocked;
   undefine tracker[g][i].blocker;
   undefine tracker[g][i].expired;
+  undefine tracker[g][i].recovered;
 end;
 
 function arbitrating(p: Phy): boolean;
@@ -376,6 +378,7 @@ ruleset w0: PhyOrNone; w1: PhyOrNone do
             tracker[g][free].blocked := s;
             tracker[g][free].blocker := b;
             tracker[g][free].expired := false;
+            tracker[g][free].recovered := false;
             -- a blocker answered at a lower home of this round holds nothing
             if arbitrating(b) then blocked_by[s] := b; end;
           end;
@@ -392,11 +395,13 @@ ruleset w0: PhyOrNone; w1: PhyOrNone do
     for g: Group do
       for i: Slot do
         if tracker[g][i].valid & tracker[g][i].expired then
+          assert !tracker[g][i].recovered "entry recovered twice on one timeout";
           if loses[g][i] then
             answer(tracker[g][i].blocked, PATHWAY_BLOCKED);
             clear_entry(g, i);
           else
             tracker[g][i].expired := false;
+            tracker[g][i].recovered := true;
           end;
         end;
       end;
@@ -412,6 +417,7 @@ ruleset g: Group; i: Slot do
   ==>
   begin
     tracker[g][i].expired := true;
+    tracker[g][i].recovered := false;
   end;
 end;
 
