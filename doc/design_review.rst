@@ -302,8 +302,13 @@ leave weak. Each finding and its answer:
      - One planted RTL fault for each, against Interface, OPEN requests
        (Normal operation), Decision rounds and Partial pathways. Two were not
        caught, and the model got two checks and the pathway run two cases.
-       No fault showed the RTL wrong.
-     - sign-off ``faults`` (4 of 4), Runs, 024
+       No fault showed the RTL wrong. The tracker count was an upper bound
+       only, so a tracker that took an entry beyond ``TRACKER_DEPTH`` was
+       failed by the directed tracker-full cases alone. The model now also
+       counts the entries that surely stand, the pathway run fills each
+       tracker in consecutive rounds, and a fifth fault with a spare entry
+       is caught by that count and by nothing else.
+     - sign-off ``faults`` (5 of 5), Runs, 024 and 029
    * - RF-2
      - The interface does not say that an arbiter takes a destination as busy
        from the decision broadcast, on which random seed 17 depends.
@@ -315,8 +320,12 @@ leave weak. Each finding and its answer:
        recovery, where the interface and the RTL keep its entry.
      - medium
      - The model keeps the winner's entry and restarts its timer, with a new
-       invariant on when a blocked request bids again.
-     - ``make model`` (connection), Runs, 025
+       invariant on when a blocked request bids again. A copy without the
+       restart passed, since a timer may expire at any time in the model. A
+       ghost flag now fails a round that recovers a winner again before a
+       new timeout. The restart shows nowhere at the pins, because a winner
+       wins every later recovery too.
+     - ``make model`` (connection), Runs, 025 and 029
    * - RF-4
      - No spare cluster lies near the register file and the AXI slave, and
        the AXI tree arrives 1.05 ns ahead of the core tree on the extracted
