@@ -115,6 +115,10 @@ fails = "bench"
 patch = "tests/faults/tracker_full_early.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/tracker_full_late.patch"
+fails = "bench"
+
 # MARGINS
 # Release 2.0 keeps these margins over the limits. The power bound is release
 # 1.0's workload power of 142.8 mW and 2% more.
