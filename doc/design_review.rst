@@ -331,6 +331,11 @@ leave weak. Each finding and its answer:
        the AXI tree arrives 1.05 ns ahead of the core tree on the extracted
        layout. Neither can change in a metal-only revision.
      - low
-     - Listed for the next base-layer revision (Plan, Revision 1), with
-       revision 1's 747 um of added wire as the measure of the first.
-     - Runs, 026
+     - Release 2.0 places a spare cluster beside the read mux and the AXI
+       slave (Plan, Spare cells) and trims the trees on extraction after
+       routing (Plan, Clock trim). The phase at the crossing registers is
+       -0.04 ns at the slow corner and +0.03 ns at the fast one, and
+       ``make clock-figures`` fails above 0.2 ns. The trial ECO on release
+       2.0 measures the cluster against revision 1's 747 um.
+     - ``make clock-figures``, ``make floorplan-check``, Runs, 026, 030,
+       031 and 032

@@ -23,31 +23,42 @@ Clocks
   pin.
 
 The chip's tree must balance its leaves against the block's insertion delay,
-from the clock pin to the registers. The figures below are measured on the
-signed-off layout with its extraction (``make clock-figures``, Runs, 021),
-from the pins without a driver, over the registers on port paths. The SRAMs'
-clock pins are not counted.
+from the clock pin to the registers. The figures below are release 2.0's,
+measured on the signed-off layout with its extraction (``make
+clock-figures``, Runs, 032), from the pins without a driver, over the
+registers on port paths. The SRAMs' clock pins are not counted.
 
 ==================================  ==============  ==============  ==============  ==============
 Figure (ns)                         ``clk``, slow   ``clk``, fast   AXI, slow       AXI, fast
 ==================================  ==============  ==============  ==============  ==============
-insertion delay, min to max         4.97 to 5.69    1.74 to 1.96    4.33 to 4.40    1.54 to 1.57
-mean insertion delay                5.43            1.87            4.39            1.56
-skew                                0.72            0.22            0.07            0.03
+insertion delay, min to max         5.70 to 6.23    1.99 to 2.11    5.79 to 5.95    2.04 to 2.10
+mean insertion delay                6.06            2.07            5.90            2.08
+skew                                0.53            0.13            0.16            0.06
+mean over all registers             5.96            2.05            5.90            2.08
 ==================================  ==============  ==============  ==============  ==============
 
 The slow corner is ss_100C_1v60 with maximum RC, the fast one ff_n40C_1v95
-with minimum RC. Over all 10,481 core registers the skew is 0.77 ns at the
-slow corner.
+with minimum RC. Over all 10,483 core registers the skew is 0.90 ns at the
+slow corner. Every port register lies within 0.27 ns of its tree's mean over
+all registers at the slow corner and within 0.07 ns at the fast corner.
 
-The AXI registers are clocked 1.05 ns ahead of the core registers at the
-slow corner and 0.31 ns ahead at the fast corner. The AXI tree is matched to
-the core tree on the placement estimate, and the extracted wires of the core
-tree are longer than that estimate. The paths between the clocks are timed
-inside the block with these arrivals, so the difference asks nothing of the
-chip, and the phase rule above stands. The port budgets count from each
-tree's mean, so the chip's registers that meet the block's ports should be
-clocked about that mean after the edge at the block's pin.
+The two trees are matched at the registers on paths between the clocks. The
+AXI registers there are clocked 0.04 ns ahead of the core registers at the
+slow corner and 0.03 ns behind them at the fast corner, where release 1.0 had
+them 1.03 and 0.32 ns ahead. The block does this itself after routing (Plan,
+Clock trim), so the phase rule above stands and the chip needs no skew
+between the two pins.
+
+What the chip sees:
+
+- Both trees are deeper than in release 1.0. The mean core arrival rose from
+  5.40 to 5.96 ns at the slow corner and from 1.87 to 2.05 ns at the fast
+  corner, and the AXI tree now has the same insertion delay as the core
+  tree, where release 1.0's was 1.0 ns shorter at the slow corner.
+- The port budgets count from each tree's mean, so the chip's registers that
+  meet the block's ports should be clocked about that mean after the edge at
+  the block's pin, about 0.56 ns later at the slow corner than for release
+  1.0.
 
 Resets
 ------

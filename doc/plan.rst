@@ -381,13 +381,8 @@ The floorplan sets the following.
   integration see two trees of one insertion delay. The builder can hold the
   AXI tree back itself instead, which gave the same figures (Runs, 017).
 
-The two means are matched on the builder's placement estimate, where the core
-tree's 280 mm of wire costs less than on the routed layout. On sign-off's
-extraction the core mean is 5.66 ns at the slow corner and 1.95 ns at the
-fast, and the AXI mean 4.77 and 1.68 ns, so the AXI registers come 0.89 and
-0.27 ns early (Runs, 017).
-
-The tree that stands is the builder's own, as in Runs, 013. Its log gives
+The tree that stands is the builder's own, as in Runs, 013. The figures of
+this paragraph and the table are release 1.0's, before the trim. Its log gives
 4.51 to 4.95 ns and 11 to 16 levels for the core tree. The table gives the
 figures of ``make tree-figures`` on the tree stage's layout after the
 post-tree repair, timed with OpenROAD's placement estimate, which reads about
@@ -408,6 +403,57 @@ levels from the pin                             12 to 17      18
 The repair after the tree inserted 1,805 hold cells. The 2,276 cells of both
 trees take 13.7 mW at the typical corner, with each clock toggling at its own
 rate and all other nets at 0.1 transitions a cycle.
+
+Clock trim
+~~~~~~~~~~
+
+In release 1.0 the two means were matched on the builder's placement
+estimate only, and on sign-off's extraction the AXI registers came 1.03 ns
+early at the slow corner and 0.32 ns at the fast one (Runs, 030). Most of
+that is the chain's last clkbuf_2, which drives the long wire to the AXI
+tree's root. The estimate gives that stage 0.97 ns at the slow corner and the
+extraction 0.57 ns. Single branches of the core tree are misjudged by up to
+0.3 ns as well, so a port register at the end of a short branch came 0.44 ns
+ahead of the mean.
+
+Release 2.0 keeps the match on the estimate at the tree stage and trims the
+trees on extraction after detailed routing (``flow/clock_trim.tcl``):
+
+1. The routed layout is written as DEF, filled as the finishing stage fills
+   it, and extracted at both corners with the kit's rules and cut
+   resistances, as at sign-off. The router's own extraction gave the chain's
+   long wire 15% more capacitance, so this step runs in the open timer.
+2. The crossing registers are those at either end of a path between the two
+   clocks (48 AXI and 2,388 core registers). The chain gets the number of
+   clkbuf_2 stages that brings the mean AXI and core arrivals at these
+   registers closest at both corners, and a change must gain 10 ps.
+3. Port registers more than 0.30 ns ahead of the core mean at the slow corner
+   get a clkbuf_2 in front of their clock pins, one for the early registers
+   of each leaf. A clkbuf_2 with a single load adds only about 0.19 ns, so
+   such a register may need a second round.
+4. Only the new buffers are legalized, with every other cell locked, and the
+   nets that reach them are routed again. The rounds repeat until one finds
+   nothing to correct, three at most.
+5. Setup and hold are repaired once on the last round's extraction, aiming
+   at +0.3 ns of setup and +0.12 ns of hold, with the approved cells only and
+   without pin swaps, buffer removal, cell moves or changes to the clock
+   tree. Hold is padded only where it misses, because padding every end near
+   the margin took 3,350 buffers for 41 ends (Runs, 030).
+
+On release 2.0's routed layout the trim took two rounds of changes. The
+chain grew from the tree stage's 14 stages to 20, 456 port registers on 45
+leaves got a delay buffer, and the repair added 18 hold buffers and upsized 4
+cells. Sign-off's extraction then gives -0.04 ns of phase at the slow corner
+and +0.03 ns at the fast one, and the port registers lie within 0.27 ns of
+the core mean (Runs, 030). The builder's tree on release 2.0's placement is
+deeper than release 1.0's, with a mean of 5.96 ns at the slow corner against
+5.40 ns, and most of the early port registers are pass-through stages behind
+their clock gates.
+
+The bounds of the trim leave room for the 10 to 20 ps by which the flow's
+measure and sign-off's differ. ``make clock-figures`` reads the same figures
+from the whole sign-off's extraction and fails above 0.2 ns of phase or
+0.35 ns between a port register and its tree's mean.
 
 Resets and the sequencer
 ------------------------
@@ -679,8 +725,9 @@ Revision 1
 Revision 1 is the first metal-only ECO on release 1.0. It makes ``ID[31:24]``
 read 01h, the layout revision (Interface, Map), and changes nothing else. The
 RTL and bench changes are patches in ``eco/rev1/``, which make applies to a copy
-of the sources under ``build/rev1``. The release 1.0 sources and layout scripts
-stay as they are, so ``make signoff`` still builds release 1.0.
+of release 1.1's sources (commit a9b6a10) under ``build/rev1``. Main's sources
+are release 2.0's since, so release 1.0 and release 1.1 are built from their
+own commits (README, Releases).
 
 In the netlist, read data bit 24 is an OR of two counter terms at the input of
 its register, and the ID's select is one and4b output of the address decode.
@@ -727,17 +774,26 @@ with the nearer driver.
   change was tried on met2 and below. The buffer's net must be routed again,
   which takes met3 and via2 into the change.
 
-Two weaknesses of release 1.0 cannot change in a metal-only revision, and
-belong in the next base-layer revision:
+Two weaknesses of release 1.0 could not change in a metal-only revision.
+Release 2.0, the next base layers, mends both:
 
-- No spare cluster lies near the register file and the AXI slave, where
-  register-map fixes land. Revision 1's 747 um of added wire is the measure of
-  that gap. A cluster beside the read mux would also let such a change stay on
-  met2 and below.
-- The AXI tree arrives 1.05 ns ahead of the core tree at the slow corner on the
-  extracted layout, because its root chain was matched on the placement
-  estimate (Integration notes, Clocks). The chain should be matched again on
-  the extracted arrivals.
+- No spare cluster lay near the register file and the AXI slave, where
+  register-map fixes land. Revision 1's 747 um of added wire was the measure
+  of that gap. Release 2.0 has a cluster beside the read mux (Spare cells).
+- The AXI tree arrived 1.05 ns ahead of the core tree at the slow corner on
+  the extracted layout, because its root chain was matched on the placement
+  estimate. Release 2.0 matches it on the extraction after routing (Clock
+  trim).
+
+Trial on release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+The same stage, driven by ``eco/trial/revision.mk``, makes ``ID[31:24]`` read
+11h on release 2.0's final layout. It is not released. It may take only the
+register file's cluster and the masks from li1 to met2, and must add under
+250 um of wire. The trial is judged by sign-off's frozen, equiv, structure
+and goals checks and its layout, decks and timing groups
+(``signoff/sas_ecm_trial.toml``).
 
 Verification
 ------------
@@ -835,3 +891,7 @@ Three changes followed the freeze: the buffer's outputs at a connection's end
 arbiters, for 55,641 cells and 10,485 registers (Runs, 014). The units table
 above keeps the figures of the first synthesis. The outline is unchanged, and
 the floorplan holds 45.36%.
+
+Release 2.0 changes the RTL in one place only, the layout revision of
+``ID[31:24]`` (10h). Synthesis counts 55,596 cells and 10,485 registers. The
+outline, pins and power grid are release 1.0's.
