@@ -61,6 +61,11 @@ define run_router_script
 	$(LAYPNR) -threads $(3) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
+# The ECO stage's detailed route leaves antennas alone. laypnr's cure would add diodes or load
+# gates, which change the base layers, and it judges a kept net without its driver. The stage's
+# finishing step checks the antennas of the spliced layout instead.
+ECO_ROUTE_OPTIONS := -skip_antennas
+
 # EQUIVALENCE
 
 EQCHECK_WALL_S := 3600
