@@ -152,16 +152,25 @@ eco-digest-test:
 	@echo "$(ECO) digest test: the ECO stage stopped on a moved spare, passed"
 
 # The splice must refuse a touched net that is still routed in the edited layout, and one whose
-# pins differ between the two layouts
+# pins differ between the two layouts. A kept net's branch must follow its kept wiring, and a
+# kept net without wiring must be refused.
+ECO_SPLICE_TEST := $(BUILD)/eco_splice_test
+
 eco-splice-test:
-	mkdir -p $(BUILD)/eco_splice_test
+	rm -rf $(ECO_SPLICE_TEST) && mkdir -p $(ECO_SPLICE_TEST)
 	! python3 eco/splice_def.py tests/cases/splice_routed.def tests/cases/splice_routed.def \
-	  tests/cases/splice_nets.txt $(BUILD)/eco_splice_test/out.def 2> $(BUILD)/eco_splice_test/wired.log
-	grep "^net touched still has wiring in tests/cases/splice_routed.def" $(BUILD)/eco_splice_test/wired.log
+	  tests/cases/splice_nets.txt $(ECO_SPLICE_TEST)/out.def 2> $(ECO_SPLICE_TEST)/wired.log
+	grep "^net touched still has wiring in tests/cases/splice_routed.def" $(ECO_SPLICE_TEST)/wired.log
 	! python3 eco/splice_def.py tests/cases/splice_edited.def tests/cases/splice_routed.def \
-	  tests/cases/splice_nets.txt $(BUILD)/eco_splice_test/out.def 2> $(BUILD)/eco_splice_test/pins.log
-	grep "^net touched has other pins in tests/cases/splice_routed.def" $(BUILD)/eco_splice_test/pins.log
-	@echo "eco splice test: the routed net and the changed pins were refused, passed"
+	  tests/cases/splice_nets.txt $(ECO_SPLICE_TEST)/out.def 2> $(ECO_SPLICE_TEST)/pins.log
+	grep "^net touched has other pins in tests/cases/splice_routed.def" $(ECO_SPLICE_TEST)/pins.log
+	python3 eco/splice_def.py tests/cases/splice_branch_edited.def tests/cases/splice_branch_routed.def \
+	  tests/cases/splice_branch_nets.txt $(ECO_SPLICE_TEST)/branch.def
+	diff tests/cases/splice_branch_spliced.def $(ECO_SPLICE_TEST)/branch.def
+	! python3 eco/splice_def.py tests/cases/splice_branch_edited.def tests/cases/splice_branch_routed.def \
+	  tests/cases/splice_unkept_nets.txt $(ECO_SPLICE_TEST)/out.def 2> $(ECO_SPLICE_TEST)/unkept.log
+	grep "^net touched has no wiring to keep in tests/cases/splice_branch_edited.def" $(ECO_SPLICE_TEST)/unkept.log
+	@echo "eco splice test: the routed net, the changed pins and the unkept net were refused and the branch spliced, passed"
 
 # The case's touched net runs on met3 and its other net on met4. The finishing step must stop on
 # the touched net for a change on met2 and below, and pass the case for one up to met3.
