@@ -27,6 +27,8 @@ endif
 ECO_SPARES ?= spare_*
 # wire that the change must stay under, in um
 ECO_MAX_ADDED_UM ?=
+# yes keeps the wiring of the nets that only gain a pin, and adds a branch to it
+ECO_BRANCH ?= no
 # commit whose rtl/ and tb/ the patches apply to, else the worktree's
 ECO_SOURCES ?=
 # checks of eco-judge, else all
@@ -107,7 +109,7 @@ eco-layout: gds views
 	$(call check_base_digest,$(ECO_BASE_DEF))
 	$(call staged,eco-layout,$(ECO_BASE_DEF) $(ECO_BASE_SDC) $(ECO_BASE_DIGEST) eco/$(ECO)/revision.mk eco/eco.tcl \
 	  eco/finish.tcl eco/splice_def.py $(STREAM_TECH) flow/final_pins.py flow/final_fill.py,\
-	  $(ECO) $(ECO_LAYERS) $(ECO_BIT) $(ECO_BASE_REVISION) $(ECO_DEPTH) $(ECO_SPARES) $(ECO_MAX_ADDED_UM),$(ECO_GDS))
+	  $(ECO) $(ECO_LAYERS) $(ECO_BIT) $(ECO_BASE_REVISION) $(ECO_DEPTH) $(ECO_SPARES) $(ECO_MAX_ADDED_UM) $(ECO_BRANCH),$(ECO_GDS))
 
 # The spare is wired on a copy of the base in the router, the touched nets' new wiring is spliced
 # into the edited layout, and the flow writes the final report and the GDS as for the base
@@ -117,6 +119,7 @@ do-eco-layout:
 	ECO_NAME=$(ECO) ECO_LEFS="$(ECO_LEFS)" ECO_BASE_DEF=$(ECO_BASE_DEF) ECO_WORK=$(ECO_WORK) \
 	ECO_THREADS=$(ECO_THREADS) ECO_LAYERS="$(ECO_LAYERS)" ECO_BIT=$(ECO_BIT) ECO_DEPTH=$(ECO_DEPTH) \
 	ECO_BASE_REVISION=$(ECO_BASE_REVISION) ECO_SPARES='$(ECO_SPARES)' ECO_MAX_ADDED_UM=$(ECO_MAX_ADDED_UM) \
+	ECO_BRANCH=$(ECO_BRANCH) ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" \
 	  $(call run_router_script,eco/eco.tcl,$(ECO_WORK)/eco.log,$(ECO_THREADS))
 	grep -h "FLW-09" $(ECO_WORK)/eco.log
 	python3 eco/splice_def.py $(ECO_WORK)/edited.def $(ECO_WORK)/routed.def $(ECO_WORK)/touched.txt \
@@ -173,23 +176,40 @@ eco-splice-test:
 	@echo "eco splice test: the routed net, the changed pins and the unkept net were refused and the branch spliced, passed"
 
 # The case's touched net runs on met3 and its other net on met4. The finishing step must stop on
-# the touched net for a change on met2 and below, and pass the case for one up to met3.
+# the touched net for a change on met2 and below, and pass the case for one up to met3. Kept with
+# all but its first met1 wire, the net passes for met2 and below, and stops if a kept shape is lost.
 ECO_LAYERS_TEST := $(BUILD)/eco_layers_test
+
+define run_finish_test
+	ECO_LEFS="$(ECO_LEFS)" ECO_WORK=$(ECO_LAYERS_TEST) ECO_LAYERS="$(2)" ECO_DB=$(ECO_LAYERS_TEST)/$(1).odb \
+	  $(call run_router_script,eco/finish.tcl,$(ECO_LAYERS_TEST)/$(1).log,1)
+endef
 
 eco-layers-test: views
 	rm -rf $(ECO_LAYERS_TEST) && mkdir -p $(ECO_LAYERS_TEST)
 	cp tests/cases/eco_layers.def $(ECO_LAYERS_TEST)/spliced.def
 	cp tests/cases/eco_layers_nets.txt $(ECO_LAYERS_TEST)/touched.txt
-	( ECO_LEFS="$(ECO_LEFS)" ECO_WORK=$(ECO_LAYERS_TEST) ECO_LAYERS="li1 mcon met1 via met2" \
-	  ECO_DB=$(ECO_LAYERS_TEST)/met2.odb $(call run_router_script,eco/finish.tcl,$(ECO_LAYERS_TEST)/met2.log,1) ) \
+	touch $(ECO_LAYERS_TEST)/kept.txt
+	( $(call run_finish_test,met2,li1 mcon met1 via met2) ) \
 	  && { echo "the finishing step passed wiring on met3 for a change on met2 and below"; exit 1; } || true
-	grep "FLW-0979.* net touched is wired on met3 via2$$" $(ECO_LAYERS_TEST)/met2.log
-	grep "FLW-0978.* 1 of 1 touched nets are wired outside the layers li1 mcon met1 via met2$$" $(ECO_LAYERS_TEST)/met2.log
+	grep "FLW-0979.* net touched has new wiring on met3 via2$$" $(ECO_LAYERS_TEST)/met2.log
+	grep "FLW-0978.* 1 of 1 touched nets have new wiring outside the layers li1 mcon met1 via met2$$" \
+	  $(ECO_LAYERS_TEST)/met2.log
 	! test -e $(ECO_LAYERS_TEST)/met2.odb
-	ECO_LEFS="$(ECO_LEFS)" ECO_WORK=$(ECO_LAYERS_TEST) ECO_LAYERS="li1 mcon met1 via met2 via2 met3" \
-	ECO_DB=$(ECO_LAYERS_TEST)/met3.odb $(call run_router_script,eco/finish.tcl,$(ECO_LAYERS_TEST)/met3.log,1)
+	$(call run_finish_test,met3,li1 mcon met1 via met2 via2 met3)
 	test -s $(ECO_LAYERS_TEST)/met3.odb
-	@echo "eco layers test: wiring on met3 was refused for met2 and below and passed up to met3, passed"
+	echo "touched branch" > $(ECO_LAYERS_TEST)/touched.txt
+	cp tests/cases/eco_layers_kept.txt $(ECO_LAYERS_TEST)/kept.txt
+	$(call run_finish_test,branch,li1 mcon met1 via met2)
+	grep "FLW-0998.* 14 kept shapes of the branched nets found again$$" $(ECO_LAYERS_TEST)/branch.log
+	test -s $(ECO_LAYERS_TEST)/branch.odb
+	cp tests/cases/eco_layers_lost.txt $(ECO_LAYERS_TEST)/kept.txt
+	( $(call run_finish_test,lost,li1 mcon met1 via met2) ) \
+	  && { echo "the finishing step passed a kept net that lost a shape"; exit 1; } || true
+	grep "FLW-0999.* 1 of 15 kept shapes of the branched nets are missing from the spliced layout$$" \
+	  $(ECO_LAYERS_TEST)/lost.log
+	! test -e $(ECO_LAYERS_TEST)/lost.odb
+	@echo "eco layers test: new wiring on met3 was refused for met2 and below and passed up to met3, kept wiring on met3 passed and a lost kept shape was refused, passed"
 
 # EQUIVALENCE
 
@@ -213,7 +233,8 @@ eco-judge: eco-synth eco-layout
 
 # The touched nets near the change, with every other net's wiring left out
 eco-picture:
+	cut -d' ' -f1 $(ECO_WORK)/touched.txt > $(ECO_BUILD)/picture.nets
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_DEF) PNG=$(ECO_BUILD)/picture.png MICRONS_PER_PIXEL=0.4 \
-	  $(if $(ECO_PICTURE_AREA),AREA="$(ECO_PICTURE_AREA)") NETS=$(ECO_WORK)/touched.txt \
+	  $(if $(ECO_PICTURE_AREA),AREA="$(ECO_PICTURE_AREA)") NETS=$(ECO_BUILD)/picture.nets \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(ECO_BUILD)/picture.log 2>&1
 	convert $(ECO_BUILD)/picture.png -resize 600x -colors 64 runs/$(ECO)-eco.png

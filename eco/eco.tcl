@@ -7,7 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 set out $::env(ECO_WORK)
 set_thread_count $::env(ECO_THREADS)
 
-# The change may use only these layers, and touch only nets whose wiring lies on them
+# The change may use only these layers, and reroute only nets whose wiring lies on them
 set eco_layers $::env(ECO_LAYERS)
 set eco_routing_layers {}
 foreach layer $eco_layers {
@@ -22,6 +22,13 @@ foreach layer $eco_layers {
 if { [llength $eco_routing_layers] == 0 } {
   utl::error FLW 971 "no routing layer above li1 among $eco_layers"
 }
+
+# With ECO_BRANCH at yes, a net that only gains a pin of the mux keeps its wiring, which may then
+# lie on any layer
+if { $::env(ECO_BRANCH) ni {yes no} } {
+  utl::error FLW 996 "ECO_BRANCH is $::env(ECO_BRANCH), not yes or no"
+}
+set branching [expr {$::env(ECO_BRANCH) eq "yes"}]
 
 proc plain_name { object } {
   return [string map {\\ {}} [$object getName]]
@@ -95,6 +102,56 @@ proc on_eco_layers { net } {
     }
   }
   return 1
+}
+
+# Each shape of a net's wiring as its via (or NULL) and the via's place, then a layer and a box for
+# each of its layers
+proc wire_elements { net } {
+  set elements {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin [$net getWire]
+  while { [$shapes next $shape] } {
+    if { [$shape isVia] } {
+      lassign [$shape getViaXY] x y
+      set via [expr {[$shape getTechVia] != "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      set element [list $via $x $y]
+      foreach box [$via getBoxes] {
+        lappend element [[$box getTechLayer] getName] [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    } else {
+      set element [list NULL 0 0 [[$shape getTechLayer] getName] [corners [$shape getBox]]]
+    }
+    lappend elements $element
+  }
+  return $elements
+}
+
+proc wire_boxes { net } {
+  return [concat {*}[lmap element [wire_elements $net] { lrange $element 3 end }]]
+}
+
+proc corners { rect } {
+  return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+}
+
+proc gap { first second } {
+  lassign $first x1 y1 x2 y2
+  lassign $second u1 v1 u2 v2
+  return [expr {max(0, max($x1, $u1) - min($x2, $u2)) + max(0, max($y1, $v1) - min($y2, $v2))}]
+}
+
+proc pin_layers { iterm } {
+  set layers {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if { [$box getTechLayer] != "NULL" } {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  return [lsort -unique $layers]
 }
 
 # READ DATA REGISTERS
@@ -176,12 +233,13 @@ foreach net $select_candidates {
 if { $select_net == "NULL" } {
   utl::error FLW 982 "no net reaches the ID's bits alone"
 }
-if { ![on_eco_layers $select_net] } {
+if { !$branching && ![on_eco_layers $select_net] } {
   utl::error FLW 975 "ID select [plain_name $select_net] is wired on [wire_layers $select_net], not on $eco_layers alone"
 }
 
 # The read acknowledge is taken from the register's own buffer tree, at a net of the
-# register's polarity whose wiring lies on the layers of the change
+# register's polarity whose wiring lies on the layers of the change, or at any such net where
+# it keeps its wiring
 set ack_register NULL
 foreach inst [$block getInsts] {
   if { [regexp {^u_regfile\.ack_q} [plain_name $inst]] } {
@@ -195,7 +253,7 @@ set ack_candidates {}
 set pending [list [[$ack_register findITerm Q] getNet] 0]
 while { [llength $pending] > 0 } {
   set pending [lassign $pending net inversions]
-  if { $inversions % 2 == 0 && [on_eco_layers $net] } {
+  if { $inversions % 2 == 0 && ($branching || [on_eco_layers $net]) } {
     lappend ack_candidates $net
   }
   foreach iterm [$net getITerms] {
@@ -299,19 +357,70 @@ set revision_net [odb::dbNet_create $block eco_$::env(ECO_NAME)_id_revision]
 [$mux findITerm S] connect $select_net
 
 set touched [list $tie_net $term_net $ack_net $select_net $revision_net]
+set branches [dict create]
+foreach net [list $ack_net $select_net] pin {A1 S} {
+  if { $branching && [$net getWire] != "NULL" } {
+    dict set branches [$net getId] [$mux findITerm $pin]
+  }
+}
+
 set before 0
+set kept [dict create]
 foreach net $touched {
   set length [expr {[$net getWire] == "NULL" ? 0 : [[$net getWire] getLength]}]
   set before [expr {$before + $length}]
   utl::info FLW 987 [format "net %s: %d pins, %.2f um on %s" [plain_name $net] [llength [$net getITerms]] \
     [expr {double($length) / $dbu}] [wire_layers $net]]
+  if { [dict exists $branches [$net getId]] } {
+    dict set kept [$net getId] $length
+  }
 }
+
 foreach net $touched {
-  if { [$net getWire] != "NULL" } {
+  if { [$net getWire] != "NULL" && ![dict exists $branches [$net getId]] } {
     odb::dbWire_destroy [$net getWire]
   }
 }
 write_def $out/edited.def
+
+# The finishing step finds each kept shape again in the final layout, and judges only the rest
+set channel [open $out/kept.txt w]
+dict for {id pin} $branches {
+  set net [odb::dbNet_getNet $block $id]
+  foreach {layer box} [wire_boxes $net] {
+    puts $channel "[plain_name $net] $layer $box"
+  }
+}
+close $channel
+
+# BRANCHES
+
+# A kept net's branch runs from its new pin to the nearest shape of its wiring on the change's
+# routing layers, which becomes a pin of the net for this session, or else to its nearest pin.
+# A shape is taken ahead of a pin because every pin already has a contact of the kept wiring, and
+# a small pin may have no room for a second one.
+set targets [dict create]
+dict for {id pin} $branches {
+  set net [odb::dbNet_getNet $block $id]
+  set from [corners [$pin getBBox]]
+  set target NULL
+  foreach {layer box} [wire_boxes $net] {
+    if { $layer in $eco_routing_layers && ($target == "NULL" || [gap $from $box] < $target_gap) } {
+      set target [list $layer {*}$box]
+      set target_gap [gap $from $box]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { $target == "NULL" && $iterm ne $pin } {
+      set length [gap $from [corners [$iterm getBBox]]]
+      if { $target == "NULL" || $length < $target_gap } {
+        set target $iterm
+        set target_gap $length
+      }
+    }
+  }
+  dict set targets $id $target
+}
 
 # HELD WIRING
 
@@ -322,6 +431,16 @@ set margin [expr {100 * $dbu}]
 set window [odb::Rect]
 $window mergeInit
 foreach net $touched {
+  if { [dict exists $branches [$net getId]] } {
+    $window merge [[[[dict get $branches [$net getId]] getInst] getBBox] getBox]
+    set target [dict get $targets [$net getId]]
+    if { [llength $target] == 1 } {
+      $window merge [[[$target getInst] getBBox] getBox]
+    } else {
+      $window merge [odb::Rect {*}[lrange $target 1 end]]
+    }
+    continue
+  }
   foreach iterm [$net getITerms] {
     $window merge [[[$iterm getInst] getBBox] getBox]
   }
@@ -371,12 +490,67 @@ foreach net [$block getNets] {
 }
 utl::info FLW 988 "$held nets held as special wiring near the change"
 
+# A kept net's own wiring is special wiring of the same net here, so the branch may join it. Its
+# pins other than the new one and the target are set loose for this session, so that the router
+# connects only those two. Where a kept via or wire lands on a loose pin, only the via's top
+# metal is held, since the router would take the rest as shorts to the pin, specks below the
+# minimum area and cuts without enclosure.
+set loose [dict create]
+set taps [dict create]
+dict for {id pin} $branches {
+  set net [odb::dbNet_getNet $block $id]
+  set target [dict get $targets $id]
+  set pin_boxes {}
+  dict set loose $id {}
+  foreach iterm [$net getITerms] {
+    if { $iterm ne $pin && $iterm ne $target } {
+      foreach layer [pin_layers $iterm] {
+        lappend pin_boxes $layer [corners [$iterm getBBox]]
+      }
+      dict lappend loose $id $iterm
+    }
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  foreach element [wire_elements $net] {
+    set boxes [lassign $element via x y]
+    set on_pin 0
+    foreach {layer box} $boxes {
+      foreach {pin_layer pin_box} $pin_boxes {
+        if { $layer eq $pin_layer && [gap $box $pin_box] == 0 } {
+          set on_pin 1
+        }
+      }
+    }
+    if { $via != "NULL" && !$on_pin } {
+      odb::dbSBox_create $special $via $x $y NONE
+    } elseif { $via != "NULL" } {
+      set top [[$via getTopLayer] getName]
+      odb::dbSBox_create $special [$via getTopLayer] {*}[dict get $boxes $top] NONE
+    } elseif { !$on_pin } {
+      odb::dbSBox_create $special [[ord::get_db_tech] findLayer [lindex $boxes 0]] {*}[lindex $boxes 1] NONE
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  foreach iterm [dict get $loose $id] {
+    $iterm disconnect
+  }
+  if { [llength $target] > 1 } {
+    set tap [odb::dbBTerm_create $net eco_tap_$id]
+    $tap setIoType INPUT
+    set tap_pin [odb::dbBPin_create $tap]
+    odb::dbBox_create $tap_pin [[ord::get_db_tech] findLayer [lindex $target 0]] {*}[lrange $target 1 end]
+    $tap_pin setPlacementStatus PLACED
+    dict set taps $id $tap
+  }
+}
+
 # ROUTING
 
 set_routing_layers -signal [lindex $eco_routing_layers 0]-[lindex $eco_routing_layers end]
 global_route -allow_congestion -verbose
 detailed_route -bottom_routing_layer [lindex $eco_routing_layers 0] \
-  -top_routing_layer [lindex $eco_routing_layers end] -output_drc $out/route_drc.rpt -verbose 1
+  -top_routing_layer [lindex $eco_routing_layers end] -output_drc $out/route_drc.rpt -verbose 1 \
+  {*}$::env(ECO_ROUTE_OPTIONS)
 
 set after 0
 set channel [open $out/touched.txt w]
@@ -385,6 +559,23 @@ foreach net $touched {
     utl::error FLW 989 "net [plain_name $net] was not routed"
   }
   set length [[$net getWire] getLength]
+  if { [dict exists $branches [$net getId]] } {
+    set target [dict get $targets [$net getId]]
+    if { [llength $target] == 1 } {
+      set target "[plain_name [$target getInst]]/[[$target getMTerm] getName]"
+    } else {
+      set target [format "its %s at (%.2f, %.2f)" [lindex $target 0] \
+        [expr {double([lindex $target 1] + [lindex $target 3]) / 2 / $dbu}] \
+        [expr {double([lindex $target 2] + [lindex $target 4]) / 2 / $dbu}]]
+    }
+    set kept_length [dict get $kept [$net getId]]
+    set after [expr {$after + $kept_length + $length}]
+    puts $channel "[plain_name $net] branch"
+    utl::info FLW 998 [format "net %s: %.2f um kept, branch of %.2f um on %s from %s to %s" [plain_name $net] \
+      [expr {double($kept_length) / $dbu}] [expr {double($length) / $dbu}] [wire_layers $net] \
+      [[[dict get $branches [$net getId]] getMTerm] getName] $target]
+    continue
+  }
   set after [expr {$after + $length}]
   puts $channel [plain_name $net]
   utl::info FLW 990 [format "net %s: %.2f um on %s" [plain_name $net] [expr {double($length) / $dbu}] \
@@ -398,7 +589,19 @@ if { $::env(ECO_MAX_ADDED_UM) ne "" && $added >= $::env(ECO_MAX_ADDED_UM) } {
   utl::error FLW 977 [format "the change adds %.2f um of wire, not under %s um" $added $::env(ECO_MAX_ADDED_UM)]
 }
 
-# Only the touched nets' wiring is written, since the held wiring is spliced from the edited layout
+# Only the touched nets' wiring is written, since the held wiring is spliced from the edited layout.
+# A kept net gets its pins back and loses its tap, and its branch alone is written.
+dict for {id tap} $taps {
+  odb::dbBTerm_destroy $tap
+}
+dict for {id iterms} $loose {
+  foreach iterm $iterms {
+    $iterm connect [odb::dbNet_getNet $block $id]
+  }
+}
+dict for {id pin} $branches {
+  [odb::dbNet_getNet $block $id] destroySWires
+}
 foreach net [$block getNets] {
   if { [$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
     $net destroySWires

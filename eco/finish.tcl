@@ -7,7 +7,15 @@ set dbu [$block getDbUnitsPerMicron]
 
 set channel [open $::env(ECO_WORK)/touched.txt]
 set touched {}
-foreach name [split [string trim [read $channel]] \n] {
+set branched {}
+foreach line [split [string trim [read $channel]] \n] {
+  lassign $line name mode
+  if { [llength $line] > 2 || $mode ni {"" branch} } {
+    utl::error FLW 992 "unread line in touched.txt: $line"
+  }
+  if { $mode eq "branch" } {
+    lappend branched $name
+  }
   set net [$block findNet $name]
   if { $net == "NULL" } {
     set net [$block findNet [string map {[ \\[ ] \\]} $name]]
@@ -19,13 +27,29 @@ foreach name [split [string trim [read $channel]] \n] {
 }
 close $channel
 
+# A branched net's kept shapes, each of which must be found again
+set kept [dict create]
+set expected 0
+set channel [open $::env(ECO_WORK)/kept.txt]
+foreach line [split [read $channel] \n] {
+  if { [llength $line] == 6 && [lindex $line 0] in $branched } {
+    dict incr kept [list {*}$line]
+    incr expected
+  } elseif { $line ne "" } {
+    utl::error FLW 992 "unread line in kept.txt, or one of a net that touched.txt does not list as kept: $line"
+  }
+}
+close $channel
+
 # NEW WIRING
 
 set keepout [dict create]
 set outside [dict create]
+set lost 0
 set shapes [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 foreach net $touched {
+  set name [string map {\\ {}} [$net getName]]
   $shapes begin [$net getWire]
   while { [$shapes next $shape] } {
     set boxes {}
@@ -41,20 +65,35 @@ foreach net $touched {
       lappend boxes [[$shape getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     foreach {layer box} $boxes {
+      set key [list $name $layer {*}$box]
+      if { [dict exists $kept $key] && [dict get $kept $key] > 0 } {
+        dict incr kept $key -1
+        continue
+      }
       dict lappend keepout $layer $box
       if { $layer ni $::env(ECO_LAYERS) } {
-        dict set outside [string map {\\ {}} [$net getName]] $layer 1
+        dict set outside $name $layer 1
       }
     }
   }
 }
+dict for {key count} $kept {
+  if { $count > 0 } {
+    utl::warn FLW 997 "kept shape [lrange $key 1 end] of net [lindex $key 0] is missing"
+    incr lost $count
+  }
+}
+if { $lost > 0 } {
+  utl::error FLW 999 "$lost of $expected kept shapes of the branched nets are missing from the spliced layout"
+}
+utl::info FLW 998 "$expected kept shapes of the branched nets found again"
 
 # Every other mask must stay as the base drew it
 dict for {name layers} $outside {
-  utl::warn FLW 979 "net $name is wired on [lsort [dict keys $layers]]"
+  utl::warn FLW 979 "net $name has new wiring on [lsort [dict keys $layers]]"
 }
 if { [dict size $outside] > 0 } {
-  utl::error FLW 978 "[dict size $outside] of [llength $touched] touched nets are wired outside the layers [join $::env(ECO_LAYERS) { }]"
+  utl::error FLW 978 "[dict size $outside] of [llength $touched] touched nets have new wiring outside the layers [join $::env(ECO_LAYERS) { }]"
 }
 
 # FILL
