@@ -27,7 +27,8 @@ endif
 ECO_SPARES ?= spare_*
 # wire that the change must stay under, in um
 ECO_MAX_ADDED_UM ?=
-# yes keeps the wiring of the nets that only gain a pin, and adds a branch to it
+# yes keeps the wiring of the nets that only gain a pin and adds a branch to it, and lets the
+# term be cut
 ECO_BRANCH ?= no
 # commit whose rtl/ and tb/ the patches apply to, else the worktree's
 ECO_SOURCES ?=

@@ -24,7 +24,7 @@ if { [llength $eco_routing_layers] == 0 } {
 }
 
 # With ECO_BRANCH at yes, a net that only gains a pin of the mux keeps its wiring, which may then
-# lie on any layer
+# lie on any layer, and the term may be cut
 if { $::env(ECO_BRANCH) ni {yes no} } {
   utl::error FLW 996 "ECO_BRANCH is $::env(ECO_BRANCH), not yes or no"
 }
@@ -154,6 +154,94 @@ proc pin_layers { iterm } {
   return [lsort -unique $layers]
 }
 
+proc touches { net iterm } {
+  set box [corners [$iterm getBBox]]
+  foreach {layer shape} [wire_boxes $net] {
+    if { $layer in [pin_layers $iterm] && [gap $shape $box] == 0 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Number of pieces that a net's wiring falls into, where shapes on one layer that touch, and the
+# layers of one via, are joined
+proc wire_pieces { net } {
+  set elements [lmap element [wire_elements $net] { lrange $element 3 end }]
+  set count [llength $elements]
+  set root [lsearch -all [lrepeat $count x] x]
+  for {set first 0} {$first < $count} {incr first} {
+    for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+      set joined 0
+      foreach {layer box} [lindex $elements $first] {
+        foreach {other_layer other_box} [lindex $elements $second] {
+          if { $layer eq $other_layer && [gap $box $other_box] == 0 } {
+            set joined 1
+          }
+        }
+      }
+      if { $joined } {
+        set from [lindex $root $second]
+        set to [lindex $root $first]
+        set root [lmap index $root { expr {$index == $from ? $to : $index} }]
+      }
+    }
+  }
+  return [llength [lsort -unique $root]]
+}
+
+# A wire as its paths, each a list of a layer with its wire type, then points, vias and patches
+proc wire_paths { net } {
+  set paths {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while { [set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+    if { $op == $::odb::dbWireDecoder_PATH } {
+      lappend paths [list [list [$decoder getLayer] [$decoder getWireType]]]
+    } elseif { $op == $::odb::dbWireDecoder_POINT } {
+      lset paths end end+1 [list point {*}[$decoder getPoint]]
+    } elseif { $op == $::odb::dbWireDecoder_TECH_VIA } {
+      lset paths end end+1 [list via [$decoder getTechVia]]
+    } elseif { $op == $::odb::dbWireDecoder_RECT } {
+      lset paths end end+1 [list rect {*}[$decoder getRect]]
+    } else {
+      utl::error FLW 959 "net [plain_name $net] has wiring other than plain paths, vias and patches"
+    }
+  }
+  return $paths
+}
+
+proc write_paths { net paths } {
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  foreach path $paths {
+    $encoder newPath {*}[lindex $path 0]
+    foreach item [lrange $path 1 end] {
+      switch [lindex $item 0] {
+        point { $encoder addPoint {*}[lrange $item 1 end] }
+        via { $encoder addTechVia [lindex $item 1] }
+        rect { $encoder addRect {*}[lrange $item 1 end] }
+      }
+    }
+  }
+  $encoder end
+}
+
+# A path lands on a pin where it starts on the pin's layer at a point inside the pin
+proc lands_on { path iterm } {
+  lassign [corners [$iterm getBBox]] x1 y1 x2 y2
+  if { [[lindex $path 0 0] getName] ni [pin_layers $iterm] } {
+    return 0
+  }
+  foreach item [lrange $path 1 end] {
+    lassign $item kind x y
+    if { $kind eq "point" && $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2 } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # READ DATA REGISTERS
 
 # The read data register of each bit, and the bits that each net of the read mux reaches
@@ -270,7 +358,8 @@ if { [llength $ack_candidates] == 0 } {
 }
 
 # The bit's read data is an OR of terms at its register, behind any buffers. The term whose
-# driver stands nearest the OR is broken, so that the least wiring is taken up.
+# driver stands nearest the OR is broken, so that the least wiring is taken up. Where nets keep
+# their wiring, the term is chosen with the spare instead, and may be cut.
 set register [dict get $registers $eco_bit]
 set gate [driver_of [[$register findITerm D] getNet]]
 while { $gate != "NULL" && [regexp {^(buf|dlygate)} [kind_of $gate]] } {
@@ -286,11 +375,13 @@ foreach iterm [$gate getITerms] {
   }
 }
 set break_pin ""
+set break_pins {}
 foreach pin [lsort $gate_pins] {
   set net [[$gate findITerm $pin] getNet]
-  if { [llength [$net getITerms]] != 2 || ![on_eco_layers $net] } {
+  if { [llength [$net getITerms]] != 2 || (!$branching && ![on_eco_layers $net]) } {
     continue
   }
+  lappend break_pins $pin
   set length [distance $gate [driver_of $net]]
   if { $break_pin eq "" || $length < $break_length } {
     set break_pin $pin
@@ -301,6 +392,20 @@ if { $break_pin eq "" } {
   utl::error FLW 984 "no input of [plain_name $gate] can be broken on the layers $eco_layers"
 }
 set term_net [[$gate findITerm $break_pin] getNet]
+set cut ""
+
+# A term wired on the layers may be routed anew from its driver to the mux and from the mux to
+# the OR. Any term may instead be cut at the pin at its end nearer the mux. The net at the other
+# end then keeps the wiring and takes a branch to the mux, and the mux is routed to the cut pin.
+proc break_costs { mux gate pin } {
+  set net [[$gate findITerm $pin] getNet]
+  set driver [driver_of $net]
+  set costs [list driver [expr {2 * [distance $mux $driver]}] gate [expr {2 * [distance $mux $gate]}]]
+  if { [on_eco_layers $net] } {
+    lappend costs "" [expr {[distance $mux $driver] + [distance $mux $gate] - [distance $driver $gate]}]
+  }
+  return $costs
+}
 
 # SPARE MUX
 
@@ -325,12 +430,28 @@ foreach inst [$block getInsts] {
       set ack_length $length
     }
   }
-  set cost [expr {$ack_length + [distance_to_net $inst $select_net] \
-    + [distance_to_net $inst $term_net] + [distance $inst $gate]}]
+  if { $branching } {
+    set term_cost ""
+    foreach pin $break_pins {
+      foreach {end length} [break_costs $inst $gate $pin] {
+        if { $term_cost eq "" || $length < $term_cost } {
+          set term_cost $length
+          set term_break [list $pin $end]
+        }
+      }
+    }
+    set cost [expr {$ack_length + [distance_to_net $inst $select_net] + $term_cost}]
+  } else {
+    set cost [expr {$ack_length + [distance_to_net $inst $select_net] \
+      + [distance_to_net $inst $term_net] + [distance $inst $gate]}]
+  }
   if { $mux == "NULL" || $cost < $mux_cost } {
     set mux $inst
     set mux_cost $cost
     set mux_ack_net $ack_net
+    if { $branching } {
+      lassign $term_break break_pin cut
+    }
   }
 }
 if { $mux == "NULL" } {
@@ -338,8 +459,11 @@ if { $mux == "NULL" } {
 }
 set ack_net $mux_ack_net
 set tie_net [[$mux findITerm S] getNet]
+set term_net [[$gate findITerm $break_pin] getNet]
 utl::info FLW 986 [format "spare %s, about %.0f um from the nets it joins" [plain_name $mux] \
   [expr {double($mux_cost) / $dbu}]]
+set how [dict get {"" "routed anew" driver "cut at its driver" gate "cut at the OR"} $cut]
+utl::info FLW 969 "term [plain_name $term_net] at [plain_name $gate]/$break_pin is broken, and $how"
 
 # CHANGE
 
@@ -363,6 +487,22 @@ foreach net [list $ack_net $select_net] pin {A1 S} {
     dict set branches [$net getId] [$mux findITerm $pin]
   }
 }
+foreach iterm [$term_net getITerms] {
+  if { [$iterm isOutputSignal] } {
+    set driver_pin $iterm
+  }
+}
+if { $cut eq "driver" } {
+  set keeper $revision_net
+  set cut_pin $driver_pin
+  set far_pin [$gate findITerm $break_pin]
+  dict set branches [$keeper getId] [$mux findITerm X]
+} elseif { $cut eq "gate" } {
+  set keeper $term_net
+  set cut_pin [$gate findITerm $break_pin]
+  set far_pin $driver_pin
+  dict set branches [$keeper getId] [$mux findITerm A0]
+}
 
 set before 0
 set kept [dict create]
@@ -374,6 +514,51 @@ foreach net $touched {
   if { [dict exists $branches [$net getId]] } {
     dict set kept [$net getId] $length
   }
+}
+
+# CUT
+
+# The paths of the term's wiring that land on the cut pin are removed, and the rest goes to the
+# net at the far end, which must then reach the far pin alone and in one piece
+if { $cut ne "" } {
+  set paths [wire_paths $term_net]
+  odb::dbWire_destroy [$term_net getWire]
+  set remaining {}
+  set removed {}
+  foreach path $paths {
+    if { [lands_on $path $cut_pin] } {
+      lappend removed $path
+    } else {
+      lappend remaining $path
+    }
+  }
+  set removed_layers {}
+  foreach path $removed {
+    lappend removed_layers [[lindex $path 0 0] getName]
+    foreach item $path {
+      if { [lindex $item 0] eq "via" } {
+        lappend removed_layers {*}[lmap box [[lindex $item 1] getBoxes] { [$box getTechLayer] getName }]
+      }
+    }
+  }
+  set removed_layers [lsort -unique $removed_layers]
+  set cut_name "[plain_name [$cut_pin getInst]]/[[$cut_pin getMTerm] getName]"
+  if { [llength $removed] == 0 || [llength $remaining] == 0 } {
+    utl::error FLW 967 "the term's wiring cannot be cut at $cut_name: [llength $removed] of [llength $paths] paths land there"
+  }
+  foreach layer $removed_layers {
+    if { $layer ni $eco_layers } {
+      utl::error FLW 967 "the cut at $cut_name would remove wiring on $layer"
+    }
+  }
+  write_paths $keeper $remaining
+  if { [touches $keeper $cut_pin] || ![touches $keeper $far_pin] || [wire_pieces $keeper] != 1 } {
+    utl::error FLW 967 "the term's wiring, cut at $cut_name, does not reach its far pin alone and in one piece"
+  }
+  dict set kept [$keeper getId] [[$keeper getWire] getLength]
+  utl::info FLW 968 [format "%d of %d paths cut at %s on %s, and %.2f um kept by net %s" [llength $removed] \
+    [llength $paths] $cut_name $removed_layers [expr {double([dict get $kept [$keeper getId]]) / $dbu}] \
+    [plain_name $keeper]]
 }
 
 foreach net $touched {
