@@ -7,3 +7,8 @@ ECO_LAYERS := li1 mcon met1 via met2
 ECO_SPARES := spare_regfile*
 ECO_MAX_ADDED_UM := 250
 ECO_CHECKS := frozen,equiv,structure,goals,layout,decks,timing
+
+# The select, the acknowledge and the term's wiring near the cluster run on met3 and met4, so they
+# are kept and take branches on met2 and below
+ECO_BRANCH := yes
+ECO_PICTURE_AREA := 1020 1280 1160 1430
