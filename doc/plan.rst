@@ -727,6 +727,12 @@ with the nearer driver.
   change was tried on met2 and below. The buffer's net must be routed again,
   which takes met3 and via2 into the change.
 
+A revision may set ``ECO_BRANCH`` instead. The stage then keeps the wiring of
+a net that only gains a pin of the mux and routes just a branch to it, and it
+may cut the broken term at one end and hand the rest of its wiring to the net
+at the other. Revision 1 leaves it unset, and the stage still gives its final
+DEF.
+
 Two weaknesses of release 1.0 cannot change in a metal-only revision, and
 belong in the next base-layer revision:
 
