@@ -774,6 +774,12 @@ with the nearer driver.
   change was tried on met2 and below. The buffer's net must be routed again,
   which takes met3 and via2 into the change.
 
+A revision may set ``ECO_BRANCH`` instead. The stage then keeps the wiring of
+a net that only gains a pin of the mux and routes just a branch to it, and it
+may cut the broken term at one end and hand the rest of its wiring to the net
+at the other. Revision 1 leaves it unset, and the stage still gives its final
+DEF.
+
 Two weaknesses of release 1.0 could not change in a metal-only revision.
 Release 2.0, the next base layers, mends both:
 
@@ -792,8 +798,23 @@ The same stage, driven by ``eco/trial/revision.mk``, makes ``ID[31:24]`` read
 11h on release 2.0's final layout. It is not released. It may take only the
 register file's cluster and the masks from li1 to met2, and must add under
 250 um of wire. The trial is judged by sign-off's frozen, equiv, structure
-and goals checks and its layout, decks and timing groups
-(``signoff/sas_ecm_trial.toml``).
+and goals checks, with the design, bench and size checks whose figures the
+goals read, and its layout, decks and timing groups
+(``signoff/sas_ecm_trial.toml``, ``make eco-judge ECO=trial``).
+
+- The select (``u_axi_slave._0032_``, 546 um) and the acknowledge
+  (``net5732``, 986 um) run on met3 and met4 near the cluster, so both keep
+  their wiring and take a branch on met2 and below. Rerouting them would have
+  redrawn met3 and met4.
+- Bit 24's term (``u_axi_slave._0509_``) runs 199 um from its driver to the
+  OR, 272 um from the cluster. Breaking it at the OR, as revision 1 did, took
+  659 um. The stage instead cuts it at its driver, which lies beside the
+  cluster. The term's old wiring goes to the mux output's net and reaches the
+  OR as before, and the driver is joined to the mux's A0 by 78 um of new
+  wire.
+- The mux is ``spare_regfile_21``. The change adds 235 um of wire on li1,
+  mcon, met1, via and met2, and via2 to met5 stay as release 2.0 drew them
+  (Runs, 031).
 
 Verification
 ------------
