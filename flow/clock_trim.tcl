@@ -187,7 +187,16 @@ proc trim_round { figures round } {
       lappend xs [expr {[lindex $location 0] / double($dbu)}]
       lappend ys [expr {[lindex $location 1] / double($dbu)}]
     }
-    lappend new_cells [trim_db_inst [insert_buffer -buffer_cell $::trim_buffer -load_pins $pins \
+    # The delay buffer takes over the leaf's early registers, so it gets the
+    # leaf buffer's own size, which the tree chose for that load. A clkbuf_2
+    # on 15 registers gave 272 ps of clock slew at the typical corner.
+    set driver [[[sta::sta_to_db_net [get_nets $leaf]] getFirstOutput] getInst]
+    set buffer [[$driver getMaster] getName]
+    if { ![regexp {__clkbuf_[248]$} $buffer] } {
+      set buffer [expr {[llength $pins] > 12 ? "sky130_fd_sc_hd__clkbuf_8" : \
+        [llength $pins] > 4 ? "sky130_fd_sc_hd__clkbuf_4" : $::trim_buffer}]
+    }
+    lappend new_cells [trim_db_inst [insert_buffer -buffer_cell $buffer -load_pins $pins \
       -location [list [trim_mean $xs] [trim_mean $ys]] -buffer_name port_clock_delay -net_name port_clock_delayed]]
     incr delayed [llength $pins]
   }
