@@ -428,9 +428,12 @@ trees on extraction after detailed routing (``flow/clock_trim.tcl``):
    clkbuf_2 stages that brings the mean AXI and core arrivals at these
    registers closest at both corners, and a change must gain 10 ps.
 3. Port registers more than 0.30 ns ahead of the core mean at the slow corner
-   get a clkbuf_2 in front of their clock pins, one for the early registers
-   of each leaf. A clkbuf_2 with a single load adds only about 0.19 ns, so
-   such a register may need a second round.
+   get a clock buffer in front of their clock pins, one for the early
+   registers of each leaf, of the leaf buffer's own size, which the tree
+   builder chose for that load. A clkbuf_2 on 15 registers gave 272 ps of
+   clock slew at the typical corner, over the 150 ps limit (Runs, 030). A
+   buffer with a single load adds only about 0.19 ns, so such a register may
+   need a second round.
 4. Only the new buffers are legalized, with every other cell locked, and the
    nets that reach them are routed again. The rounds repeat until one finds
    nothing to correct, three at most.

@@ -105,6 +105,24 @@ ff_n40C_1v95. ``make clock-figures`` on that run's extraction::
 
     hold area: 5,877 hold buffers, 36,779 of 734,230 um2 cell area, 5.01% (limit 6%), passed
 
+The whole sign-off of this layout, from a clean checkout of dfaa471 with an
+empty build (``make signoff``, 70 minutes), gave the same final DEF digest
+(``70bf5446...1f20``) and the same clock figures, and failed two checks::
+
+    FAIL  clocks       14 of 16 items passed, 2289 s
+            fail slew/func/tt_025C_1v80: 272 ps (at most 150), u_cm.ingress[8].open_ingress.wait_time[13]$_DFFE_PP_/CLK; 437 of 10535 pins over
+    FAIL  record       16 of 17 items passed, 0 s
+            fail excepted_endpoints: 1848, recorded as 1800 (within 0.02)
+    SIGNOFF FAIL sas_ecm (not signed off): 29 passed; failed: clocks, record; not applicable: frozen, rebuilt, levels
+
+The delay buffers were all clkbuf_2, and one drove the 15 early registers of
+a leaf that the tree had given a clkbuf_8. Each delay buffer now takes its
+leaf buffer's size. The count of endpoints under the reset exceptions rose by
+48 with the new netlist, while the eight exceptions themselves are unchanged
+and each still matches its paths. ``signoff run --only exceptions --record``
+renewed that figure. Every other check passed, among them the goals, with
+workload power 143.50 mW (limit 145.68 mW) and port skew 0.274 ns.
+
 The route stage with the trim takes about 8 minutes, most of it in the four
 measures of about 2 minutes each, and ``make gds`` about 20 minutes from an
 empty build. The clocks check and the goals of that partial run were stopped
