@@ -4,7 +4,7 @@ sas_ecm,bench_pairs_per_cycle,16
 sas_ecm,cell_area_um2,739011
 sas_ecm,core_area_um2,4.72917e+06
 sas_ecm,die_area_um2,4.82765e+06
-sas_ecm,excepted_endpoints,1800
+sas_ecm,excepted_endpoints,1848
 sas_ecm,exceptions,8
 sas_ecm,hold_slack_ns,0.130843
 sas_ecm,max_delays_ns,26
