@@ -443,13 +443,14 @@ trees on extraction after detailed routing (``flow/clock_trim.tcl``):
    tree. Hold is padded only where it misses, because padding every end near
    the margin took 3,350 buffers for 41 ends (Runs, 030).
 
-On release 2.0's routed layout the trim took two rounds of changes. The
-chain grew from the tree stage's 14 stages to 20, 456 port registers on 45
-leaves got a delay buffer, and the repair added 18 hold buffers and upsized 4
+On release 2.0's routed layout the trim took three rounds of changes. The
+chain grew from the tree stage's 14 stages to 20, 492 port registers on 50
+leaves got a delay buffer (454 on 43 in the first round, 37 on 6 in the
+second, 1 in the third), and the repair added 1 hold buffer and upsized 4
 cells. Sign-off's extraction then gives -0.04 ns of phase at the slow corner
-and +0.03 ns at the fast one, and the port registers lie within 0.27 ns of
-the core mean (Runs, 030). The builder's tree on release 2.0's placement is
-deeper than release 1.0's, with a mean of 5.96 ns at the slow corner against
+and +0.03 ns at the fast one, and the port registers lie within 0.30 ns of
+the core mean (Runs, 032). The builder's tree on release 2.0's placement is
+deeper than release 1.0's, with a mean of 5.95 ns at the slow corner against
 5.40 ns, and most of the early port registers are pass-through stages behind
 their clock gates.
 

@@ -123,7 +123,14 @@ and each still matches its paths. ``signoff run --only exceptions --record``
 renewed that figure. Every other check passed, among them the goals, with
 workload power 143.50 mW (limit 145.68 mW) and port skew 0.274 ns.
 
+With the delay buffers sized by their leaves (commit e8c7569), a stronger
+buffer adds less delay, and the trim took three rounds: 454 registers on 43
+leaves, then 37 on 6, then 1. The port registers ended within 0.299 ns, the
+worst clock pin slew at the typical corner was 117 ps on an extraction
+without fill, and the repair added 1 hold buffer and upsized 4 cells. That
+layout is release 2.0, judged in Runs, 032.
+
 The route stage with the trim takes about 8 minutes, most of it in the four
-measures of about 2 minutes each, and ``make gds`` about 20 minutes from an
+measures of about 2 minutes each, and ``make gds`` about 12 minutes from an
 empty build. The clocks check and the goals of that partial run were stopped
 unfinished, so port skew and power are judged only in Runs, 032.
