@@ -31,15 +31,15 @@ registers on port paths. The SRAMs' clock pins are not counted.
 ==================================  ==============  ==============  ==============  ==============
 Figure (ns)                         ``clk``, slow   ``clk``, fast   AXI, slow       AXI, fast
 ==================================  ==============  ==============  ==============  ==============
-insertion delay, min to max         5.70 to 6.23    1.99 to 2.11    5.79 to 5.95    2.04 to 2.10
-mean insertion delay                6.06            2.07            5.90            2.08
-skew                                0.53            0.13            0.16            0.06
-mean over all registers             5.96            2.05            5.90            2.08
+insertion delay, min to max         5.66 to 6.23    1.99 to 2.11    5.79 to 5.95    2.04 to 2.10
+mean insertion delay                6.05            2.07            5.90            2.08
+skew                                0.58            0.13            0.15            0.06
+mean over all registers             5.95            2.05            5.90            2.08
 ==================================  ==============  ==============  ==============  ==============
 
 The slow corner is ss_100C_1v60 with maximum RC, the fast one ff_n40C_1v95
 with minimum RC. Over all 10,483 core registers the skew is 0.90 ns at the
-slow corner. Every port register lies within 0.27 ns of its tree's mean over
+slow corner. Every port register lies within 0.30 ns of its tree's mean over
 all registers at the slow corner and within 0.07 ns at the fast corner.
 
 The two trees are matched at the registers on paths between the clocks. The
@@ -52,13 +52,13 @@ between the two pins.
 What the chip sees:
 
 - Both trees are deeper than in release 1.0. The mean core arrival rose from
-  5.40 to 5.96 ns at the slow corner and from 1.87 to 2.05 ns at the fast
+  5.40 to 5.95 ns at the slow corner and from 1.87 to 2.05 ns at the fast
   corner, and the AXI tree now has the same insertion delay as the core
   tree, where release 1.0's was 1.0 ns shorter at the slow corner.
 - The port budgets count from each tree's mean, so the chip's registers that
   meet the block's ports should be clocked about that mean after the edge at
-  the block's pin, about 0.56 ns later at the slow corner than for release
-  1.0.
+  the block's pin, about 0.55 ns later at the slow corner than for release
+  1.0, and 1.5 ns later on the AXI ports.
 
 Resets
 ------
@@ -255,44 +255,48 @@ places.
 Revisions
 ---------
 
-Two layouts of the block are released. Revision 1 is a metal-only change of
-release 1.0, so the chip can take it by respinning its metal masks alone.
+Three layouts of the block are released. Revision 1 (release 1.1) is a
+metal-only change of release 1.0, so the chip could take it by respinning its
+metal masks alone. Release 2.0 is new base layers, so the chip takes all of
+its masks.
 
-=========================  ======================================  ======================================
-                           Release 1.0                             Revision 1 (release 1.1)
-=========================  ======================================  ======================================
-``ID[31:24]``              00h                                     01h
-Masks drawn anew           all                                     li1, mcon, met1, via, met2, via2, met3
-Unchanged from 1.0         n/a                                     every base layer and via3, met4, via4,
-                                                                   met5; every cell, place and pin
-Spare cells in use         none                                    ``spare_phy0_21`` (mux2_2)
-=========================  ======================================  ======================================
+=========================  ============================  ============================  ============================
+                           Release 1.0                   Release 1.1 (revision 1)      Release 2.0
+=========================  ============================  ============================  ============================
+``ID[31:24]``              00h                           01h                           10h
+Masks drawn anew           all                           li1 to met3                   all
+Spare clusters             24                            24, ``spare_phy0_21`` in use  25, with one beside the
+                                                                                       register file
+Clock trees                matched on the placement      as release 1.0                trimmed on extraction
+                           estimate                                                    (Plan, Clock trim)
+=========================  ============================  ============================  ============================
 
-Nothing else of the function changes, and the ports, pins, outline, supply
-straps and abstract are those of release 1.0. The change adds 747 um of wire
-on five nets of the register read path, near the AXI slave (Plan, Revision 1).
-The figures the chip uses move by less than their last printed digit:
+Nothing else of the function changes. Release 2.0's outline, pins, pin
+layers, supply straps and obstructions are those of release 1.0 and 1.1. Its
+LEF abstract equals release 1.1's line for line, but for the pins' antenna
+figures, which follow the new routing inside and which the chip's antenna
+check reads (Runs, 032). What the chip sees move from 1.1 to 2.0:
 
 ==================================  ==============  ==============
-Figure                              Release 1.0     Revision 1
+Figure                              Release 1.1     Release 2.0
 ==================================  ==============  ==============
-Setup slack, ss_100C_1v60           +0.253 ns       +0.253 ns
-Hold slack, ff_n40C_1v95            +0.131 ns       +0.131 ns
-Mean core clock arrival, slow       5.447 ns        5.447 ns
-Mean AXI clock arrival, slow        4.423 ns        4.423 ns
-Port registers from the mean        0.436 ns        0.436 ns
-Workload power (estimate)           142.82 mW       142.82 mW
-Wire length                         8,822,186 um    8,822,933 um
-Wire capacitance, ss_100C_1v60      1,889.95 pF     1,890.14 pF
+Setup slack, ss_100C_1v60           +0.253 ns       +0.323 ns
+Hold slack, ff_n40C_1v95            +0.131 ns       +0.112 ns
+Mean core clock arrival, slow       5.447 ns        6.001 ns
+Mean AXI clock arrival, slow        4.423 ns        5.936 ns
+Port registers from the mean        0.436 ns        0.299 ns
+Workload power (estimate)           142.82 mW       143.61 mW
+Wire length                         8,822,933 um    8,704,486 um
+Wire capacitance, ss_100C_1v60      1,890.14 pF     1,846.05 pF
 ==================================  ==============  ==============
 
-Release 1.0's figures are from Runs, 022, and revision 1's from Runs, 027.
-Revision 1's LEF abstract is byte for byte release 1.0's, so the chip's
-floorplan and routing need no change.
-The clock trees and the registers at the ports are untouched, so the clock
-figures of Clocks stand for both. Revision 1's hand-off views come from its
-own sign-off run (``make handoff-rev1``, written to ``build/handoff_rev1/``)
-and replace release 1.0's as a set.
+Release 1.1's figures are from Runs, 027, and release 2.0's from Runs, 032.
+The clock arrivals are sign-off's, over all registers with the clock port's
+driving cell. At the slow corner the core tree arrives 0.55 ns later than in
+release 1.1 and the AXI tree 1.5 ns later, now with the core tree (Clocks),
+so the chip's clock tree must be balanced again for release 2.0, and the
+registers that meet the block's ports should be clocked that much later. Release 2.0's hand-off views
+replace release 1.1's as a set.
 
 Hand-off views
 --------------
