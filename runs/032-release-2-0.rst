@@ -76,9 +76,17 @@ The sign-off command refuses ``--record`` together with ``--release``::
 
 so the figures were recorded by a run of their own,
 ``signoff run --only bench,size,placement,routing,power,slack,exceptions
---record``, which renews every figure that runs/signoff.csv holds:
+--record``, which renews every figure that runs/signoff.csv holds
+(74 minutes at ``-j 3``, beside the release run)::
 
-    RECORD_LINES
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PARTIAL sas_ecm (not signed off): 7 passed; not applicable: record; ...
+
+Six figures moved from release 1.0's: cell area 739,011 to 734,554 um2,
+hold slack +0.131 to +0.112 ns, power 142.82 to 143.61 mW, setup slack
++0.253 to +0.323 ns, synthesized cells 55,633 to 55,588 and wire length
+8.822 to 8.704 mm. The endpoint count under the exceptions (1,848) was
+renewed before the clean-checkout run.
 
 Hand-off views
 --------------
