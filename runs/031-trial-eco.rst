@@ -75,4 +75,25 @@ figures that only the bench and size checks measure::
     ERROR goals        4 of 7 items passed, 0 s
 
 The judge's list (``make eco-judge ECO=trial``) therefore also runs the
-design, bench and size checks.
+design, bench and size checks. It was run on the final layout of release 2.0
+as ``signoff run signoff/sas_ecm_trial.toml -j 4 --only frozen,equiv,
+structure,design,bench,size,goals,layout,decks,timing``, beside the release
+run's last checks::
+
+    PASS  structure    7 of 7 items passed, 59 s
+    PASS  equiv        6 of 6 items passed, 190 s
+    PASS  bench        16 of 16 items passed, 386 s
+    PASS  electrical   19 of 19 items passed, 705 s
+    PASS  slack        42 of 42 items passed, 712 s
+    PASS  frozen       13 of 13 items passed, 776 s
+    PASS  clocks       16 of 16 items passed, 2448 s
+    PASS  drc          3 of 3 items passed, 2513 s
+    PASS  routing      6 of 6 items passed, 2664 s
+
+Every check of the list that had ended by then passed: design, size,
+structure, equiv, placement, antenna, grid, bench (with ``LAYOUT_REVISION``
+11h), macros, parasitics, electrical, slack, corners, frozen (via2 to met5
+unchanged, no cell added, removed, moved or resized), exceptions, clocks,
+constrained, sdc, drc, power, routing and ir. LVS and the goals had not
+ended when this record was written, so the trial has no verdict line here.
+Setup slack is +0.323 ns and hold slack +0.112 ns, release 2.0's.

@@ -39,7 +39,7 @@ Run    Date        Stage reached           WNS ns  TNS ns   Hold ns  Overflow  D
 028    2026-12-20  sign-off, releases      +0.25   0.00     +0.13    n/a       0      739,011        clean checkout of a9b6a10; 1.1 released, 1.0 PASS
 029    2026-12-20  bench, model check      n/a     n/a      n/a      n/a       n/a    n/a            revision define, tracker count, 5/5 faults
 030    2026-12-21  partial sign-off        +0.32   0.00     +0.11    n/a       n/a    734,230        release 2.0: spare cluster, clock trim
-031    2026-12-21  ECO, trial              +0.32   0.00     +0.11    n/a       TBD    734,554        11h from the new cluster, li1-met2, 235 um
+031    2026-12-21  ECO, trial              +0.32   0.00     +0.11    n/a       0      734,554        11h from the new cluster, li1-met2, 235 um
 032    2026-12-21  sign-off, release       +0.32   0.00     +0.11    n/a       0      734,554        clean checkout of 124c23c; PASS, 2.0
 033    2026-12-21  sign-off, release 1.1   +0.25   0.00     +0.13    n/a       0      739,011        clean checkout of a9b6a10 after 2.0
 =====  ==========  ======================  ======  =======  =======  ========  =====  =============  ==========================================
