@@ -89,11 +89,14 @@ run's last checks::
     PASS  clocks       16 of 16 items passed, 2448 s
     PASS  drc          3 of 3 items passed, 2513 s
     PASS  routing      6 of 6 items passed, 2664 s
+    PASS  lvs          10 of 10 items passed, 3171 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PARTIAL sas_ecm_trial (not signed off): 24 passed; not run: lock, coverage, mutants, gatesim, rtl, crossings, rebuilt, levels, faults, record
 
-Every check of the list that had ended by then passed: design, size,
-structure, equiv, placement, antenna, grid, bench (with ``LAYOUT_REVISION``
-11h), macros, parasitics, electrical, slack, corners, frozen (via2 to met5
-unchanged, no cell added, removed, moved or resized), exceptions, clocks,
-constrained, sdc, drc, power, routing and ir. LVS and the goals had not
-ended when this record was written, so the trial has no verdict line here.
-Setup slack is +0.323 ns and hold slack +0.112 ns, release 2.0's.
+Every check of the list passed: design, size, structure, equiv, placement,
+antenna, grid, bench (with ``LAYOUT_REVISION`` 11h), macros, parasitics,
+electrical, slack, corners, frozen (via2 to met5 unchanged, no cell added,
+removed, moved or resized), exceptions, clocks, constrained, sdc, drc,
+power, routing, ir, lvs and goals. Setup slack is +0.323 ns and hold slack
++0.112 ns, release 2.0's. The trial is not released, so no whole run was
+made of it.
