@@ -57,7 +57,7 @@
       "tb"
     ],
     "defines": [
-      "LAYOUT_REVISION=8'h10"
+      "LAYOUT_REVISION=8'h20"
     ],
     "data": [],
     "seconds": 40,

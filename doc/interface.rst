@@ -405,6 +405,7 @@ Release  Layout                                    ID[31:24]
 1.0      first base layers                         00h
 1.1      first metal revision of release 1.0       01h
 2.0      second base layers                        10h
+3.0      third base layers                         20h
 =======  ========================================  ==============
 
 RO/C registers are cleared by any write. Their counts saturate at FFFFh. When a
