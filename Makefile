@@ -63,10 +63,11 @@ ci: audit-test floorplan-check-test clock-figures-test eco-splice-test eco-layer
 
 # STAGES
 
-# A stage runs again only when the content of its inputs or its settings differ from those of its last run
+# A stage runs again only when the content of its inputs or its settings differ from those of its last run.
+# The key names its inputs relative to the checkout, so a build moved to another checkout keeps its stages.
 define staged
 	@mkdir -p $(STAMP_DIR)
-	@key=$$( { echo '$(strip $(3))'; sha256sum $(2); } | sha256sum | cut -d' ' -f1 ); \
+	@key=$$( { echo '$(strip $(3))'; sha256sum $(2); } | sed 's|$(CURDIR)/||g' | sha256sum | cut -d' ' -f1 ); \
 	if [ -e $(4) ] && [ "$$(cat $(STAMP_DIR)/$(1) 2>/dev/null)" = "$$key" ]; then \
 	  echo "$(1): inputs unchanged since the last run"; \
 	else \
