@@ -381,13 +381,20 @@ handoff: views
 	  $(call write_views,flow/handoff_timing.tcl,$(HANDOFF_DIR)/work/model.$$corner.log); \
 	done
 
-# The mean arrivals are taken at both corners, and the SDC keeps the reference pins they gave
+# Each mode's SDC is written once for each corner, with that corner alone loaded. With both loaded,
+# the reference register nearest the mean would be one for both corners, where sign-off picks its own
+# at each corner.
 	for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_SDC=$(CURDIR)/constraints/$$mode.sdc HANDOFF_VIEW=sdc HANDOFF_OUT=$(HANDOFF_DIR)/$(TOP).$$mode.sdc \
-	  $(call write_views,flow/handoff_timing.tcl,$(HANDOFF_DIR)/work/sdc.$$mode.log); \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_CORNERS=$$corner HANDOFF_SDC=$(CURDIR)/constraints/$$mode.sdc HANDOFF_VIEW=sdc \
+	    HANDOFF_OUT=$(HANDOFF_DIR)/$(TOP).$$mode.$$corner.sdc \
+	    $(call write_views,flow/handoff_timing.tcl,$(HANDOFF_DIR)/work/sdc.$$mode.$$corner.log); \
+	  done; \
 	done
 	! grep -n "/\(opt\|work\|var\|tmp\|home\|root\)/\|_arrival\|^source\|^set [a-z]" $(HANDOFF_DIR)/$(TOP).*.sdc
-	for mode in $(HANDOFF_MODES); do grep -q -- "-reference_pin" $(HANDOFF_DIR)/$(TOP).$$mode.sdc; done
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do grep -q -- "-reference_pin" $(HANDOFF_DIR)/$(TOP).$$mode.$$corner.sdc; done; \
+	done
 
 # The views read back as integration would read them
 	HANDOFF_LEF=$(HANDOFF_DIR)/$(TOP).lef HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).pg.v \
@@ -399,16 +406,20 @@ handoff: views
 	  > $(HANDOFF_DIR)/work/check_model.log 2>&1 || { tail -25 $(HANDOFF_DIR)/work/check_model.log; exit 1; }
 	grep "^model" $(HANDOFF_DIR)/work/check_model.log
 	for mode in $(HANDOFF_MODES); do \
-	  log=$(HANDOFF_DIR)/work/check_timing.$$mode.log; \
-	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP).$$mode.sdc HANDOFF_MODE=$$mode \
-	  HANDOFF_SIGNOFF_REPORT=$(SIGNOFF_RUN_DIR)/report.json HANDOFF_SLACK_TOLERANCE=0.005 \
-	  sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_check_timing.tcl > $$log 2>&1 \
-	    || { tail -25 $$log; exit 1; }; \
-	  grep "^Found\|^timing" $$log; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    log=$(HANDOFF_DIR)/work/check_timing.$$mode.$$corner.log; \
+	    HANDOFF_CORNERS=$$corner HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_MODE=$$mode \
+	    HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP).$$mode.$$corner.sdc \
+	    HANDOFF_SIGNOFF_REPORT=$(SIGNOFF_RUN_DIR)/report.json HANDOFF_SLACK_TOLERANCE=0.005 \
+	    sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_check_timing.tcl > $$log 2>&1 \
+	      || { tail -25 $$log; exit 1; }; \
+	    grep "^Found\|^timing" $$log; \
+	  done; \
 	done
 	cmp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
 	cd $(HANDOFF_DIR) && for view in gds lef v pg.v $(foreach item,$(HANDOFF_CORNERS),$(item).lib $(item).spef) \
-	  $(foreach mode,$(HANDOFF_MODES),$(mode).sdc); do test -s $(TOP).$$view; done && ls -l $(TOP).*
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach item,$(HANDOFF_CORNERS),$(mode).$(item).sdc)); do \
+	  test -s $(TOP).$$view; done && ls -l $(TOP).*
 
 # METAL-ONLY REVISIONS
 

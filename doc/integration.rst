@@ -307,23 +307,36 @@ extraction. It stops when the run's report is missing, its verdict is not
 SIGNOFF PASS, the DEF or GDS differs from the one it judged, or a corner's SPEF
 is missing. The views are built and never committed.
 
-================================  ===========================================================
-File                              Contents
-================================  ===========================================================
-``sas_ecm.gds``                   merged and filled stream, the file that sign-off judged
-``sas_ecm.lef``                   abstract, 2691 x 1794 um, with the signal pins on their
-                                  edges and layers as in Pin placement, ``VDD`` and ``VSS``
-                                  on met5, and met1 to met5 obstructed over the whole block
-``sas_ecm.v``                     routed netlist without supply pins and without the fill,
-                                  tap and decap cells
-``sas_ecm.pg.v``                  routed netlist with ``VDD`` and ``VSS`` and every cell
-``sas_ecm.ss_100C_1v60.lib``      timing model of the ``func`` mode, one file a corner
+==================================  ===========================================================
+File                                Contents
+==================================  ===========================================================
+``sas_ecm.gds``                     merged and filled stream, the file that sign-off judged
+``sas_ecm.lef``                     abstract, 2691 x 1794 um, with the signal pins on their
+                                    edges and layers as in Pin placement, ``VDD`` and ``VSS``
+                                    on met5, and met1 to met5 obstructed over the whole block
+``sas_ecm.v``                       routed netlist without supply pins and without the fill,
+                                    tap and decap cells
+``sas_ecm.pg.v``                    routed netlist with ``VDD`` and ``VSS`` and every cell
+``sas_ecm.ss_100C_1v60.lib``        timing model of the ``func`` mode, one file a corner
 ``sas_ecm.ff_n40C_1v95.lib``
-``sas_ecm.ss_100C_1v60.spef``     sign-off's extraction, max RC at the slow corner and min RC
-``sas_ecm.ff_n40C_1v95.spef``     at the fast one
-``sas_ecm.func.sdc``              constraints of each mode, standing alone
-``sas_ecm.shift.sdc``
-================================  ===========================================================
+``sas_ecm.ss_100C_1v60.spef``       sign-off's extraction, max RC at the slow corner and min RC
+``sas_ecm.ff_n40C_1v95.spef``       at the fast one
+``sas_ecm.func.ss_100C_1v60.sdc``   constraints of each mode, standing alone, one file for each
+``sas_ecm.func.ff_n40C_1v95.sdc``   corner
+``sas_ecm.shift.ss_100C_1v60.sdc``
+``sas_ecm.shift.ff_n40C_1v95.sdc``
+==================================  ===========================================================
+
+Each corner's Liberty model, SPEF and SDC go together:
+
+============  ================================  ==================================
+Corner        Model and parasitics              Constraints
+============  ================================  ==================================
+slow          ``sas_ecm.ss_100C_1v60.lib``,     ``sas_ecm.func.ss_100C_1v60.sdc``,
+              ``sas_ecm.ss_100C_1v60.spef``     ``sas_ecm.shift.ss_100C_1v60.sdc``
+fast          ``sas_ecm.ff_n40C_1v95.lib``,     ``sas_ecm.func.ff_n40C_1v95.sdc``,
+              ``sas_ecm.ff_n40C_1v95.spef``     ``sas_ecm.shift.ff_n40C_1v95.sdc``
+============  ================================  ==================================
 
 The supply pins of the layout are named ``VDD`` and ``VSS``, and every cell's
 ``VPWR`` and ``VGND`` and the SRAMs' ``vccd1`` and ``vssd1`` are joined to them.
@@ -337,13 +350,17 @@ loads are timed at the pins.
 The project's constraints set the port budgets against the mean clock arrival
 at the registers, measured on the built tree. The hand-off SDC holds those
 budgets as plain numbers, each against a ``-reference_pin`` on one register
-clock pin for each clock, and it sources no script. That pin is chosen at
-both corners at once, where sign-off chooses it at each corner apart. Timed
-with the hand-off SDC and SPEF, the netlist gives sign-off's worst setup and
-hold slacks in both modes within 1 ps (Runs, 020). The reference pins lie
-inside the block, so the SDC serves for timing the block's netlist, and the
-models serve at the top. We time with on-chip variation analysis, as sign-off
-does.
+clock pin for each clock, and it sources no script. The mean differs between
+corners, so the register nearest it does too. Each SDC is therefore written
+in a session with its own corner and that corner's SPEF alone, and its
+reference pins are chosen at that corner, as sign-off chooses them. An SDC
+must be used only with its own corner's SPEF and libraries.
+
+Each mode is read back at each corner from the netlist, that corner's SDC
+and SPEF, and ``make handoff`` fails where a worst setup or hold slack
+differs from sign-off's by more than 5 ps. The reference pins lie inside the
+block, so the SDC serves for timing the block's netlist, and the models serve
+at the top. We time with on-chip variation analysis, as sign-off does.
 
 The SRAMs have typical-only timing models, so the Liberty arcs through the
 rate-match buffers are estimates at both corners.

@@ -68,8 +68,9 @@ foreach corner $corners {
 foreach failure [lrange $failures 0 19] {
   puts "FAIL $failure"
 }
+set checked "$mode at [join $corners { and }]"
 if { [llength $failures] } {
-  puts "timing check of $mode: [llength $failures] faults, failed"
+  puts "timing check of $checked: [llength $failures] faults, failed"
   exit 1
 }
-puts "timing check of $mode: passed"
+puts "timing check of $checked: passed"
