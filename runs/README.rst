@@ -42,4 +42,5 @@ Run    Date        Stage reached           WNS ns  TNS ns   Hold ns  Overflow  D
 031    2026-12-21  ECO, trial              +0.32   0.00     +0.11    n/a       0      734,554        11h from the new cluster, li1-met2, 235 um
 032    2026-12-21  sign-off, release       +0.32   0.00     +0.11    n/a       0      734,554        clean checkout of 124c23c; PASS, 2.0
 033    2026-12-21  sign-off, release 1.1   +0.25   0.00     +0.13    n/a       0      739,011        clean checkout of a9b6a10 after 2.0
+034    2026-12-21  power breakdown         n/a     n/a      n/a      n/a       n/a    n/a            release 2.0: 15.24 mW clock, 12.82 pins
 =====  ==========  ======================  ======  =======  =======  ========  =====  =============  ==========================================

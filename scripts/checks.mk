@@ -1,5 +1,5 @@
 .PHONY: scan-shift scan-shift-test reset-sim reset-sim-test hold-area hold-area-test clock-figures \
-	clock-figures-test tree-figures
+	clock-figures-test tree-figures power-breakdown power-breakdown-test
 
 CHECKS_DIR := $(BUILD)/checks_own
 
@@ -158,3 +158,39 @@ tree-figures: views
 	  openroad -no_init -exit scripts/tree_figures.tcl > $(BUILD)/tree_figures.log 2>&1 \
 	  || { tail -5 $(BUILD)/tree_figures.log; exit 1; }
 	grep "^core_clk\|^axi_clk\|^hold cells\|^clock power" $(BUILD)/tree_figures.log
+
+# POWER BREAKDOWN
+
+# The workload power of a sign-off run by class and by unit. The flops' clock-pin
+# share comes from the power run repeated with the same inputs. The clock tree
+# power is the sign-off's clock group, the tree cells and the clock gates.
+POWER_RUN_DIR ?= $(SIGNOFF_RUN_DIR)
+POWER_BREAKDOWN_DIR ?= $(CHECKS_DIR)/power_breakdown
+CLOCK_POWER_LIMIT_MW ?= 13.0
+
+power-breakdown:
+	mkdir -p $(POWER_BREAKDOWN_DIR)
+	python3 scripts/power_breakdown.py --run $(POWER_RUN_DIR) --config $(SIGNOFF_CONFIG) --out $(POWER_BREAKDOWN_DIR) \
+	  --clock-limit-mw $(CLOCK_POWER_LIMIT_MW) --threads 4 | tee $(POWER_BREAKDOWN_DIR)/breakdown.txt
+
+# Two copies of the run's power files, one with the instance table cut inside a
+# line and one whose report has no total, must each be refused by name
+POWER_TEST_DIR := $(CHECKS_DIR)/power_breakdown_test
+
+power-breakdown-test:
+	rm -rf $(POWER_TEST_DIR) && mkdir -p $(POWER_TEST_DIR)/cut/power $(POWER_TEST_DIR)/no_total/power
+	for case in cut no_total; do \
+	  cp $(POWER_RUN_DIR)/report.json $(POWER_TEST_DIR)/$$case/ \
+	  && cp $(POWER_RUN_DIR)/power/{power.tcl,clocks.log,ports.sdc,instances.tsv} $(POWER_TEST_DIR)/$$case/power/; \
+	done
+	head -c 1000000 $(POWER_RUN_DIR)/power/instances.tsv > $(POWER_TEST_DIR)/cut/power/instances.tsv
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["power_mw"]; \
+	  json.dump(report, open(sys.argv[1], "w"))' $(POWER_TEST_DIR)/no_total/report.json
+	for case in cut no_total; do \
+	  $(MAKE) --no-print-directory power-breakdown POWER_RUN_DIR=$(POWER_TEST_DIR)/$$case CLOCK_POWER_LIMIT_MW=16 \
+	    POWER_BREAKDOWN_DIR=$(POWER_TEST_DIR)/$$case/out > $(POWER_TEST_DIR)/$$case.log 2>&1 \
+	    && { echo "power breakdown passed the $$case copy of the power run"; exit 1; } || true; \
+	done
+	grep "^power breakdown: .*/cut/power/instances.tsv ends inside line [0-9]*, failed$$" $(POWER_TEST_DIR)/cut.log
+	grep "^power breakdown: .*/no_total/report.json has no power_mw, failed$$" $(POWER_TEST_DIR)/no_total.log
+	@echo "power breakdown test: the cut table and the missing total were refused, passed"
