@@ -42,7 +42,11 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$(FLOW_WORK) \
-	OPENROAD_EXE=$(LAYPNR)
+	OPENROAD_EXE=$(LAYPNR) \
+	CLOCK_ESTIMATE_TCL=$(CURDIR)/$(ROUTER_CLOCK_ESTIMATE)
+
+# The tree's balance times the clock on this estimate (see the script)
+ROUTER_CLOCK_ESTIMATE := tools/clock_estimate.tcl
 
 # The router's run record fails a saved stage on a constraint that matches nothing, an unconstrained
 # endpoint, an unclocked register, an illegal macro, a supply pin off the grid or a broken supply net.
