@@ -90,7 +90,7 @@ reset-sim-test:
 
 # The router's hold repair names each buffer it inserts hold and a number
 HOLD_PREFIX := hold
-HOLD_AREA_LIMIT := 6
+HOLD_AREA_LIMIT := 4
 HOLD_LAYOUTS = $(wildcard $(RESULTS)/5_route.odb.def $(RESULTS)/4_cts.odb.def)
 DEF ?= $(or $(wildcard $(RESULTS)/6_final.def),$(if $(HOLD_LAYOUTS),$(shell ls -t $(HOLD_LAYOUTS) | head -1)))
 
@@ -104,7 +104,7 @@ hold-area-test: views
 	mkdir -p $(CHECKS_DIR)
 	$(MAKE) --no-print-directory hold-area DEF=tests/cases/hold_heavy.def > $(CHECKS_DIR)/hold_area_test.log 2>&1 \
 	  && { echo "hold area passed a layout with too many hold buffers"; exit 1; } || true
-	grep "^hold area: 3 hold buffers, 30 of 304 um2 cell area, 9.88% (limit 6%), failed" \
+	grep "^hold area: 3 hold buffers, 30 of 304 um2 cell area, 9.88% (limit 4%), failed" \
 	  $(CHECKS_DIR)/hold_area_test.log
 	@echo "hold area test: the share over the limit was found, passed"
 

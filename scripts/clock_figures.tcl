@@ -101,10 +101,49 @@ foreach pin $register_pins {
   }
 }
 
+# LEVELS
+# Clock buffers, inverters and gates from the pin to each register
+set block [ord::get_db_block]
+set levels {}
+foreach port {clk s_axi_aclk} {
+  set nets [list [list [[$block findBTerm $port] getNet] 0]]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets item]
+    lassign $item net depth
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if { [regexp {__(clkbuf|clkinv|sdlclkp|dlclkp)_} $master] && [[$iterm getMTerm] getName] in {A CLK} } {
+        foreach output [[$iterm getInst] getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend nets [list [$output getNet] [expr { $depth + 1 }]]
+          }
+        }
+      } elseif { ![[[$iterm getInst] getMaster] isBlock] } {
+        dict lappend levels $port $depth
+      }
+    }
+  }
+}
+foreach port {clk s_axi_aclk} {
+  if { ![dict exists $levels $port] } {
+    fail "no register found below $port"
+  }
+  set depths [dict get $levels $port]
+  puts [format "clock figures %s: %s reaches %d registers through %d to %d clock cells, %.1f on average" \
+    $::env(CORNER) $port [llength $depths] [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths] \
+    [expr { double([tcl::mathop::+ {*}$depths]) / [llength $depths] }]]
+}
+
 # FIGURES
-# Each tree's mean is taken over all its registers, as the port budgets are
+# Each tree's mean is taken over all its registers, as the port budgets are. The core tree's
+# insertion delay and skew are bounded at the slow corner.
 set port_bound 0.35
 set phase_bound 0.2
+set insertion_bound 5.2
+set skew_bound 0.70
 set status passed
 set means {}
 foreach clock {core_clk axi_clk} {
@@ -122,6 +161,16 @@ foreach clock {core_clk axi_clk} {
     set high [tcl::mathfunc::max {*}$times]
     puts [format "clock figures %s: %s at %d %s registers, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
       $::env(CORNER) $clock [llength $times] $group $low $high [dict get $means $clock,$group] [expr { $high - $low }]]
+  }
+  if { $clock eq "core_clk" && $::env(CORNER) eq "ss_100C_1v60" } {
+    set times [dict get $arrivals $clock,all]
+    set skew [expr { [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times] }]
+    set verdict [expr { $mean > $insertion_bound || $skew > $skew_bound ? "failed" : "passed" }]
+    if { $verdict eq "failed" } {
+      set status failed
+    }
+    puts [format "clock figures %s: %s mean insertion delay %.3f ns (bound %.2f ns), skew %.3f ns (bound %.2f ns), %s" \
+      $::env(CORNER) $clock $mean $insertion_bound $skew $skew_bound $verdict]
   }
   set times [dict get $arrivals $clock,port]
   set offset [expr { max($mean - [tcl::mathfunc::min {*}$times], [tcl::mathfunc::max {*}$times] - $mean) }]
