@@ -6,14 +6,25 @@ export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
 # CLOCK TREE
 
-# Each clock gets its own tree, and the post-tree hook brings the AXI tree to
-# the core tree's insertion delay. Skew is bounded for the port registers, which
-# must sit within 500 ps of the mean arrival (the block holds macros). The
-# tree's own skew on this placement is about 0.47 ns at 4.5 to 5.0 ns of
-# insertion delay, and any bound from 0.45 ns up gives that tree. A bound of
-# 0.35 ns made the builder pad every branch to 8.1 to 8.4 ns, and hold repair
-# then needed 4,862 cells after the tree where this one needs 1,817.
-export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew 0.5 -no_tree_balance
+# The top of the core tree is the project's own (Plan, Clock trees): a trunk
+# of clkinv_8 from the pin to taps at the centroids of groups of at most
+# CLOCK_TAP_SINKS sinks, and leaves of at most CLOCK_LEAF_SIZE registers under
+# each clock gate, within CLOCK_LEAF_SPAN um. The builder grows a tree from each tap, and the post-tree
+# hook balances the whole to CLOCK_BALANCE_LATE before its latest register,
+# in rounds of clkbuf_2 stages counted at the given delays.
+export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkinv_8
+export CLOCK_TAP_CELL = sky130_fd_sc_hd__clkbuf_8
+export CLOCK_REPEATER_SPACING = 600
+export CLOCK_TAP_SINKS = 70
+export CLOCK_LEAF_SIZE = 30
+export CLOCK_LEAF_SPAN = 400
+export CLOCK_GATE_SLEW = 0.5
+export CLOCK_BALANCE_LATE = 0.1
+export CLOCK_BALANCE_STEPS = 0.25 0.2 0.2
+
+# The builder's slew aim of 143 ps at the slow corner gave three to five
+# levels under a tap; 220 ps keeps sign-off's 150 ps at the typical corner.
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew 0.5 -no_tree_balance -max_slew 0.22
 export PRE_CTS_TCL = $(backend_dir)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(backend_dir)/post_cts.tcl

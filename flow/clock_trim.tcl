@@ -168,8 +168,11 @@ proc trim_round { figures round } {
     set inner [$block findInst axi_clock_delay_[expr {$count - 2}]]
     set port_net [[$outer findITerm A] getNet]
     set skipped [[$outer findITerm X] getNet]
+    $outer setDoNotTouch 0
+    $inner setDoNotTouch 0
     [$inner findITerm A] disconnect
     [$inner findITerm A] connect $port_net
+    $inner setDoNotTouch 1
     lappend touched $port_net
     odb::dbInst_destroy $outer
     odb::dbNet_destroy $skipped
@@ -280,10 +283,12 @@ foreach net [$block getNets] {
 # Pin swaps and buffer removal would rewire cells that stay in place, and the
 # last gasp and cell moves may change the clock tree, so all four are left
 # out. Hold is padded only where it misses the margin, because padding every
-# end near it took 3,350 buffers for 41 ends.
+# end near it took 3,350 buffers for 41 ends. The margin is 0.14 ns, because
+# the routes that the repair itself changes took 23 ps off an aim of 0.12 ns
+# at sign-off on the designed tree.
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
-repair_timing -setup_margin 0.3 -hold_margin 0.12 -hold_missed_only -skip_pin_swap -skip_buffer_removal \
+repair_timing -setup_margin 0.3 -hold_margin 0.14 -hold_missed_only -skip_pin_swap -skip_buffer_removal \
   -skip_last_gasp -skip_cell_moves -verbose
 set held {}
 foreach inst [$block getInsts] {

@@ -54,6 +54,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.25
 
 # CLOCK TREE, ROUTING AND FINISHING
 

@@ -1,35 +1,5 @@
 set block [ord::get_db_block]
 
-# Returns a legal-ish place inside the core next to a port's pin
-proc beside_port { port } {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 3000)}]
-  return [list $x $y]
-}
-
-# CORE CLOCK PORT BUFFER
-# The tree's root lies far inside the core, and the wire from the clk pin to
-# it broke the antenna rule on met4, where no bridge to a higher layer is
-# allowed. A clkbuf_8 beside the pin drives that wire instead.
-set port_net [[$block findBTerm clk] getNet]
-set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] clk_port_buffer]
-$port_buffer setLocation {*}[beside_port clk]
-$port_buffer setPlacementStatus PLACED
-set root_net [odb::dbNet_create $block clk_port_buffered]
-$root_net setSigType CLOCK
-foreach iterm [$port_net getITerms] {
-  if { [$iterm isInputSignal] } {
-    $iterm disconnect
-    $iterm connect $root_net
-  }
-}
-[$port_buffer findITerm X] connect $root_net
-[$port_buffer findITerm A] connect $port_net
-set_dont_touch [get_cells clk_port_buffer]
-
 set ::axi_delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
 
 # AXI ROOT DELAY

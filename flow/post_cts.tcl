@@ -2,8 +2,6 @@
 set ::clock_tree_built 1
 source $::env(FUNCTIONAL_SDC)
 
-source [file join [file dirname $::env(POST_CTS_TCL)] cts_balance.tcl]
-
 # SRAM CLOCK PINS
 # Each SRAM clock pin has a leaf of its own, and clkbuf_2 leaves there gave
 # up to 170 ps of slew at the typical corner, where no register clock pin had
@@ -28,6 +26,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 943 "$resized_leaves SRAM clock leaves made clkbuf_8"
+
+# TREE BALANCE
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_balance.tcl]
+source [file join [file dirname $::env(POST_CTS_TCL)] cts_balance.tcl]
+source [file join [file dirname $::env(POST_CTS_TCL)] scan_reorder.tcl]
 detailed_placement
 
 # The reference registers of the port budgets are chosen again on the
