@@ -221,7 +221,7 @@ signoff: gds
 	status=0; \
 	$(MAKE) --no-print-directory -k audit scan-shift reset-sim hold-area || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN_DIR) || status=1; \
-	$(MAKE) --no-print-directory clock-figures || status=1; \
+	$(MAKE) --no-print-directory -k clock-figures power-breakdown || status=1; \
 	exit $$status
 
 # CHECKS

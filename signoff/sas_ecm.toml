@@ -120,8 +120,8 @@ patch = "tests/faults/tracker_full_late.patch"
 fails = "bench"
 
 # MARGINS
-# Release 2.0 keeps these margins over the limits. The power bound is release
-# 1.0's workload power of 142.8 mW and 2% more.
+# The margins of release 2.0 stay. The power bound is release 3.0's goal, 3.6 mW under release
+# 2.0's workload power of 143.61 mW.
 
 [[goal]]
 figure = "setup_slack_func_ss_100C_1v60_ns"
@@ -137,4 +137,4 @@ max = 0.35
 
 [[goal]]
 figure = "power_mw"
-max = 145.68
+max = 140.0

@@ -13,13 +13,13 @@ synth = "$netlist"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# The trial is wired from the register file's spare cluster on release 2.0's final layout. It
-# changes the masks from li1 to met2, and every mask from via2 up stays as release 2.0 drew it.
+# The trial is wired from the register file's spare cluster on release 3.0's final layout. It
+# changes the masks from li1 to met2, and every mask from via2 up stays as release 3.0 drew it.
 [frozen]
 start = "$base/6_final.def"
 keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["via2", "met3", "via3", "met4", "via4", "met5"]
-reason = "a metal-only trial on release 2.0 on the masks from li1 to met2"
+reason = "a metal-only trial on release 3.0 on the masks from li1 to met2"
 
 [[goal]]
 figure = "cells_added"

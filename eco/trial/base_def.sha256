@@ -1,1 +1,1 @@
-86979cbd027bec9a0530de4acf6eae16941ecaea95c2a3572755341f492b83af  release 2.0 final DEF, written by make eco-base-digest ECO=trial
+44a84ef8ad4cdc6db40a263e2dc3a8b5e0966a16dc66034d0945e5e6011a69a8  release 3.0 final DEF, written by make eco-base-digest ECO=trial

@@ -57,7 +57,7 @@
       "build/trial/tb"
     ],
     "defines": [
-      "LAYOUT_REVISION=8'h11"
+      "LAYOUT_REVISION=8'h21"
     ],
     "data": [],
     "seconds": 40,

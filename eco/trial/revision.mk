@@ -1,5 +1,5 @@
-ECO_BASE_NAME := release 2.0
-ECO_BASE_REVISION := 10
+ECO_BASE_NAME := release 3.0
+ECO_BASE_REVISION := 20
 ECO_BIT := 24
 ECO_LAYERS := li1 mcon met1 via met2
 
