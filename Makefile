@@ -52,7 +52,7 @@ FINAL_GDS := $(RESULTS)/6_final.gds
 
 include tools/tools.mk
 
-.PHONY: all ci cells views spares-picture synth do-synth floorplan do-floorplan place do-place cts do-cts grt do-grt \
+.PHONY: all ci cells views spares-picture clock-picture synth do-synth floorplan do-floorplan place do-place cts do-cts grt do-grt \
 	route do-route final do-final gds do-gds signoff audit audit-placed audit-test \
 	floorplan-check floorplan-check-test equivalence early bench clean
 
@@ -341,6 +341,14 @@ spares-picture:
 	convert $(BUILD)/spares_picture.png -fill none -stroke yellow -strokewidth 4 \
 	  -draw "rectangle $$(( ($$1 - $$left) * 5 / 2 - 10 )),$$(( (300 - $$4 + $$bottom) * 5 / 2 - 10 )) $$(( ($$3 - $$left) * 5 / 2 + 10 )),$$(( (300 - $$2 + $$bottom) * 5 / 2 + 10 ))" \
 	  -resize 600x -colors 64 $(SPARES_PICTURE)
+
+# The core clock's top on the final layout: the SRAMs, the clock pin, each trunk wire drawn straight
+# from its driver to its loads, and the taps
+CLOCK_PICTURE ?= runs/clock-top.png
+
+clock-picture:
+	python3 scripts/clock_picture.py $(FINAL_DEF) $(BUILD)/clock_picture.svg
+	convert -density 20 $(BUILD)/clock_picture.svg -resize 700x -colors 64 $(CLOCK_PICTURE)
 
 # HAND-OFF VIEWS
 
