@@ -339,3 +339,107 @@ leave weak. Each finding and its answer:
        2.0 measures the cluster against revision 1's 747 um.
      - ``make clock-figures``, ``make floorplan-check``, Runs, 026, 030,
        031 and 032
+
+Review of release 3.0's clock tree
+----------------------------------
+
+Before the tree was built, its plan (Plan, Clock trees) was reviewed by one
+reviewer who had no part in it and had only the requirements and the plan.
+The reviewer worked the farthest register, a gated branch of 160 registers,
+the crossing registers, the port registers at both corners and hold at the
+fast corner through it with the kit's Liberty tables. Each finding and its
+answer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Finding
+     - Severity
+     - Answer
+     - Covered by
+   * - CT-1
+     - A register on a tap tree's net that also drives a gate cannot be
+       padded, because the balance pads only cells whose registers all come
+       early, so such registers could stay up to 1 ns early.
+     - high
+     - The builder balances each tap's tree against the delay behind its
+       gates, so such registers come within a stage of the rest. The tree
+       stage reads 0.30 ns of skew and sign-off's extraction 0.45 ns
+       (Runs, 035 and 037).
+     - ``make tree-figures``, ``make clock-figures`` (skew bound 0.70 ns)
+   * - CT-2
+     - The farthest register is later than the plan's 4.4 ns, with the pin
+       buffer, the tap's tree and the leaf at the gate's slow slew counted,
+       so the mean may exceed 5.2 ns on extraction. The pin is not at the
+       middle of the die.
+     - high
+     - The plan gives the pin's place and the measured reach (2.87 mm).
+       The latest registers before the balance are OPEN ingress captures
+       behind gates with slow outputs, which now get a driver. The mean on
+       extraction is given against the bound.
+     - ``make clock-figures`` (mean bound 5.2 ns), Runs, 035 and 037
+   * - CT-3
+     - A gate with eight leaves over its registers' spread drives more than
+       sdlclkp_4's 334 fF, and its output and leaf slews break the 150 ps
+       clock slew limit at the typical corner.
+     - high
+     - Seen on the first routed layout: five gates at 336 to 449 fF and 57
+       registers over 1.5 ns of slew. Leaves now hold at most 30 registers
+       within 400 um, and a gate whose estimated output slew exceeds 0.5 ns
+       drives its leaves through a clkbuf_8 (56 gates).
+     - sign-off ``electrical`` and ``clocks`` (clock slew), Runs, 035 and 037
+   * - CT-4
+     - A late port register is not corrected by the trim, which pads only
+       early ones, and the fast corner's ratio of wire to cell delay moves
+       branches against each other.
+     - medium
+     - Port registers are bounded at both corners against their tree's mean
+       by ``make clock-figures`` (0.35 ns), and sign-off's clocks check holds
+       them within 500 ps at every corner.
+     - ``make clock-figures`` at ss and ff, sign-off ``clocks``
+   * - CT-5
+     - The AXI tree's seven ungated registers arrive well before its gated
+       ones, so the phase bound on the two means does not bound single
+       crossing paths.
+     - medium
+     - The AXI gates get the same leaves and drivers as the core gates, and
+       the AXI tree's registers lie within 0.4 ns of each other at the tree
+       stage. The crossing paths are timed at both corners by sign-off.
+     - sign-off ``slack`` (hold at ff_n40C_1v95), ``make clock-figures``
+   * - CT-6
+     - The hold-buffer goal of 4.0% has no derivation, and scan hops between
+       flops on different branches could take the whole budget.
+     - medium
+     - The chains are stitched again by clock net after the tree (Plan,
+       Clock trees). Scan inputs with hold buffers fell from 1,368 to 296,
+       and the layout holds 3.7% (Runs, 035).
+     - ``make hold-area`` (limit 4%)
+   * - CT-7
+     - The power derivation does not reach 140.0 mW, and sharper clock
+       edges save nothing, since a flop's clock-pin energy is flat in slew.
+     - high
+     - Confirmed. The plan's power paragraph no longer counts on clock
+       edges. The goal is missed and listed as pending with its best figure
+       (README, Targets).
+     - sign-off ``power``, ``make power-breakdown``, Runs, 035 and 037
+   * - CT-8
+     - The balance needs far more stages than the plan's few per branch,
+       since near taps must wait for far ones.
+     - medium
+     - Measured: 523 stages, most of them ahead of the trunk branches toward
+       the taps nearest the pin. They take about 1 mW.
+     - ``make tree-figures``, Runs, 035
+   * - CT-9
+     - The rule on cells on clock nets is enforced only through the don't-use
+       list.
+     - low
+     - The cell audit after every stage walks both trees from their ports
+       and fails any other cell on a clock net.
+     - ``make cts``, ``make grt``, ``make route``, ``make final``
+   * - CT-10
+     - The gate counts in the plan's sinks do not add up.
+     - low
+     - Corrected from the netlist: 218 gates of 14 to 160 registers.
+     - Plan, Clock trees

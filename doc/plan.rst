@@ -333,76 +333,153 @@ to balance the whole insertion delay of each tree. With the 5% derates every
 nanosecond of clock path that launch and capture do not share costs about
 0.1 ns of setup and of hold. Port paths share nothing with the outside, and
 their budgets count from the mean arrival, so they move with the whole tree.
-We therefore want the shallowest tree that meets the skew bound.
+We therefore want the shallowest tree that meets the skew bound, with as few
+cells as that allows, since the trees draw about a tenth of the workload
+power (Runs, 034).
 
-The floorplan sets the following.
+Releases 1.0 and 2.0 used the tree builder's own tree, 12 to 17 levels from
+the pin. In release 2.0 it reached the core registers 6.00 ns after the pin
+at the slow corner on sign-off's extraction, with 0.90 ns of skew (Runs, 032).
+Its top is a binary tree of clkbuf_8 that reaches its third level 2.35 ns
+after the pin, and it grows three to five levels under a gate of 60 to 160
+registers. Release 3.0 builds the top and the gated branches itself and
+leaves the builder the local trees (Runs, 035).
 
-- Root. ``clk`` enters at the middle of the north edge (x = 1,843 um), between
-  phys 3 and 4. A clkbuf_8 beside the pin drives the wire into the core,
-  because that wire broke the met4 antenna rule without it (Runs, 015).
-- Sinks. The core clock has 10,417 registers: 6,799 in the channel, 1,839 in
-  the north band, 1,432 in the south band and 347 beside RMB1's column. The
-  16 SRAM clock pins each get a clkbuf_8 leaf of their own. The AXI clock has
-  68 registers at the west end of the north band.
-- Reach. The mean register is 1.28 mm from the pin (Manhattan). The farthest
-  is the second pass-through stage at the west end of the south band, 2.9 mm
-  away. A line of clkbuf_8 at 360 to 440 um spacing takes about 1.0 ns a
-  millimetre at the slow corner on the tree builder's estimate, so that
-  register alone needs about 2.9 ns of trunk.
-- Trunk. The builder's own top levels form an H from a root in the channel
-  (near x = 1,650 um, y = 1,320 um), which serves the channel, both bands and
-  the SRAM field from one point. Its third level is reached 1.8 ns after the
-  pin. A trunk of our own, from the pin to the channel center and on to four
-  quadrant taps, reached its taps only after 2.2 ns, and the builder below it
-  left the branches 3.5 ns apart (Runs, 017). The builder keeps the trunk.
-- Clock gates. 8,496 registers (82%) sit behind 220 clock gates. A gate and
-  its branch, of up to 160 registers (a pass-through stage) or 89 (an OPEN
-  ingress capture), take 0.7 to 1.8 ns, and the builder balances each gated
-  branch against the rest of the tree, so the deepest branch sets the
-  insertion delay. Gates made sdlclkp_4 ahead of the tree brought it 0.2 ns
-  earlier for 3% more hold cells and clock power. The port budgets' reference
-  register then drifted further from the mean on the global routes, and the
-  layout needed about 1,000 more hold cells (Runs, 017). The gates stay as
-  synthesis leaves them.
-- Leaves. The builder sizes clkbuf_2, clkbuf_4 and clkbuf_8 leaves by load,
-  at a slew aim of 143 ps at the slow corner. An aim of 200 ps gave fewer hold
-  cells but put port registers 0.45 to 0.49 ns from the mean (Runs, 017),
-  too close to the limit below.
-- Skew bound. Sign-off holds every register on a port path within 500 ps of
-  the mean arrival at each corner (the block has macros). The tree's bound is
-  0.5 ns, and a tighter one makes the builder pad every branch (Runs, 013).
-- Insertion delay. The 2.9 mm reach, one gate and two leaf levels give a
-  floor of about 4.0 ns at the slow corner on the builder's estimate. The
-  target is 5.0 ns or less there.
-- AXI clock. ``s_axi_aclk`` enters at the top of the west edge, by the AXI
-  slave, and its tree is built alone. A chain of clkbuf_2 beside the pin then
-  brings the mean arrival of the AXI registers at the slow corner to within
-  half a stage of the core registers', so that the crossing paths and chip
-  integration see two trees of one insertion delay. The builder can hold the
-  AXI tree back itself instead, which gave the same figures (Runs, 017).
+Sinks
+^^^^^
 
-The tree that stands is the builder's own, as in Runs, 013. The figures of
-this paragraph and the table are release 1.0's, before the trim. Its log gives
-4.51 to 4.95 ns and 11 to 16 levels for the core tree. The table gives the
-figures of ``make tree-figures`` on the tree stage's layout after the
-post-tree repair, timed with OpenROAD's placement estimate, which reads about
-0.7 ns later than the builder's and close to sign-off's extraction (Runs, 017).
-Sign-off's clocks check passes on this tree, with port registers within
-0.34 ns of the mean and 137 ps of clock slew at the typical corner.
+- ``clk`` enters the north edge at x = 1,843 um, between phys 3 and 4. The
+  core clock has 2,205 sinks there: 1,971 registers, 16 SRAM clock pins and
+  218 clock gates, which hold the other 8,496 registers (81%).
+- The gates hold 4 x 14, 64 x 16, 16 x 24, 8 x 32, 64 x 33, 36 x 66, 8 x 68,
+  16 x 89 (OPEN ingress captures) and 2 x 160 (pass-through stages)
+  registers. An ingress gate's registers spread over up to 680 um of its
+  band.
+- The farthest register is the second pass-through stage at the west end of
+  the south band, 2.87 mm from the pin (Manhattan). The mean register is
+  1.26 mm away.
+- ``s_axi_aclk`` enters at the top of the west edge and has 68 registers at
+  the west end of the north band, 61 of them behind two gates.
 
-==============================================  ============  ============
-Figure at the slow corner                       ``core_clk``  ``axi_clk``
-==============================================  ============  ============
-insertion delay, min to max (ns)                5.46 to 6.10  5.40 to 5.42
-mean insertion delay (ns)                       5.72          5.41
-skew (ns)                                       0.64          0.01
-farthest port register from the mean (ns)       0.32          0.01
-levels from the pin                             12 to 17      18
-==============================================  ============  ============
+Structure
+^^^^^^^^^
 
-The repair after the tree inserted 1,805 hold cells. The 2,276 cells of both
-trees take 13.7 mW at the typical corner, with each clock toggling at its own
-rate and all other nets at 0.1 transitions a cycle.
+``flow/clock_top.tcl`` finds every sink by query and places every cell from
+the sinks' positions, with no coordinate of this layout in it.
+
+1. Gates. Each clock gate moves to the centroid of its registers. A gate of
+   more than 30 registers, or whose registers spread more than 400 um,
+   drives leaves of at most 30 registers within 400 um, each a clkbuf_8 at
+   its group's centroid. The groups come from halving the registers across
+   their wider spread. Such gates and gates of more than 16 registers become
+   sdlclkp_4.
+2. Taps. The 2,205 sinks are halved the same way into groups of at most 70,
+   which gives 32 groups over the channel, both bands, RMB1's column and the
+   SRAM field. Each group gets a clkbuf_8 tap at its centroid, and the tree
+   builder grows one tree from each tap, at a slew aim of 220 ps at the slow
+   corner.
+3. Trunk. A clkbuf_8 beside the pin drives the trunk. The taps are split in
+   four by two halvings across their wider spread, and each part gets a
+   branch cell at the point of its taps' box nearest to the cell that feeds
+   it, so every tap is reached along a shortest path. Wires longer than
+   600 um get repeaters. Trunk cells are clkinv_8, with one more inverter at a
+   tap whose path inverts an odd number of times. The result has 27 trunk
+   cells and 32 taps.
+4. Gate drivers. After the builder, a gate whose output slew exceeds 0.5 ns
+   at the slow corner on the placement estimate gets a clkbuf_8 beside it
+   (56 gates). Without them five gates drove 336 to 449 fF, over
+   sdlclkp_4's 334 fF, and 57 registers saw over 1.5 ns of slew.
+5. Balance (``flow/clock_balance.tcl``). The builder balances nothing across
+   the taps. The script times the whole tree on the placement estimate,
+   takes a target 0.1 ns before the latest register, and puts clkbuf_2 delay
+   stages in front of every tree cell whose registers all come earlier than
+   the target by a stage or more. Each stage goes as high in the tree as the
+   registers below it allow, so one stage serves a whole branch. Three rounds,
+   counted at 0.25, 0.2 and 0.2 ns a stage, correct what the stages really
+   add (523 stages).
+6. AXI. The builder grows the AXI tree alone from the port, with the same
+   gate leaves and drivers. A chain of clkbuf_2 beside the pin then brings
+   its mean arrival to the core tree's, and the trim sets it again on
+   extraction (Clock trim).
+7. Scan chains. The chains were stitched by place before the tree existed.
+   Once it stands, each chain is stitched again through the same flops,
+   grouped by the net that clocks them, so that most scan hops stay under one
+   leaf. Scan inputs with hold buffers fell from 1,368 to 296.
+
+Cells on clock nets are clkbuf and clkinv of drive 2 to 8 and the clock
+gates, as the requirements allow. The cell audit walks both trees from their
+ports after every stage.
+
+The router's own placement estimate prices a long clock wire by the layers
+it expects to use, and read the designed tree's skew as 0.46 ns where the
+extraction after routing gave 1.19 ns. The balance therefore times the tree
+on gcell centres and the platform's wire values, as OpenROAD estimates, which
+agreed with that extraction within 0.1 ns (Runs, 035).
+
+Delays
+^^^^^^
+
+The slow corner's Liberty gives the stage delays below, at 0.22 ns of input
+slew and 0.215 fF a micrometre of wire.
+
+==================  ==========================  =========
+Cell                Load                        Delay
+==================  ==========================  =========
+clkbuf_8            600 um and one input        0.48 ns
+clkinv_8            600 um and one input        0.33 ns
+clkbuf_2            one clock cell input        0.17 ns
+==================  ==========================  =========
+
+A trunk of clkbuf_8 takes about 0.85 ns a millimetre and one of clkinv_8
+about 0.55. The builder's own top took 1.6 ns a millimetre to its third
+level, with a branch cell every 0.5 mm.
+
+Before the balance the designed tree reaches its registers 2.3 to 5.6 ns
+after the pin at the slow corner on the placement estimate. The latest are
+OPEN ingress captures, whose gates drive four leaves along a band, and the
+earliest are ungated registers under the taps nearest the pin. The balance
+lifts the early ones with up to eleven stages ahead of the trunk's first
+branch toward them.
+
+Goals
+^^^^^
+
+On sign-off's extraction (``make clock-figures``): mean insertion delay of
+``core_clk`` at most 5.2 ns and skew over all core registers at most 0.70 ns
+at ss_100C_1v60, with the levels from the pin reported; the AXI less core
+mean at the crossing registers within 0.2 ns and port registers within
+0.35 ns of their tree's mean at both corners; sign-off's clock slew limit.
+Hold buffers at most 4.0% of cell area (``make hold-area``), clock tree power
+at most 13.0 mW (``make power-breakdown``) and workload power at most
+140.0 mW (sign-off), with setup at least +0.25 ns at ss_100C_1v60 and hold
+at least +0.10 ns at ff_n40C_1v95.
+
+``make tree-figures`` reports the tree stage's insertion delays, skew,
+levels, hold cells and clock power on OpenROAD's placement estimate, and
+routing starts only when they show the skew that the goals need (0.30 ns on
+release 3.0's tree stage).
+
+Power
+^^^^^
+
+Release 2.0's workload power is 143.61 mW at the typical corner (Runs, 034).
+The SRAMs take 64.55 mW and other logic 49.27 mW, neither of which the tree
+changes. The clock tree takes 15.24 mW (14.52 mW in 2,215 buffers and
+0.72 mW in 220 gates), the register clock pins 12.82 mW and the hold buffers
+1.66 mW.
+
+- Most of a tree cell's power is the switching of the net it drives. The
+  leaf nets at the registers are about the same in any tree, so what a
+  designed tree saves is cells and wire above the leaves. Release 2.0's tree
+  has 2,379 cells at the tree stage and 14.61 mW on ``make tree-figures``;
+  release 3.0's has 2,060 and 13.84 mW (Runs, 035).
+- The balance stages and the gates made sdlclkp_4 cost back part of that:
+  1.02 mW and 0.6 mW more in the gates on the second routed attempt.
+- Hold buffers at 3.7% of cell area instead of 5.0% save 0.24 mW.
+- The 140.0 mW goal needs 3.6 mW. Neither the SRAMs nor the register clock
+  pins move with the tree, since a flop's clock pin energy is flat in its
+  input slew. Release 3.0 draws 144.21 mW, and the goal stays open (Runs,
+  035 and 037).
 
 Clock trim
 ~~~~~~~~~~
@@ -438,7 +515,7 @@ trees on extraction after detailed routing (``flow/clock_trim.tcl``):
    nets that reach them are routed again. The rounds repeat until one finds
    nothing to correct, three at most.
 5. Setup and hold are repaired once on the last round's extraction, aiming
-   at +0.3 ns of setup and +0.12 ns of hold, with the approved cells only and
+   at +0.3 ns of setup and +0.14 ns of hold, with the approved cells only and
    without pin swaps, buffer removal, cell moves or changes to the clock
    tree. Hold is padded only where it misses, because padding every end near
    the margin took 3,350 buffers for 41 ends (Runs, 030).
@@ -453,6 +530,13 @@ the core mean (Runs, 032). The builder's tree on release 2.0's placement is
 deeper than release 1.0's, with a mean of 5.95 ns at the slow corner against
 5.40 ns, and most of the early port registers are pass-through stages behind
 their clock gates.
+
+On release 3.0's designed tree the AXI chain started at 6 stages and the
+AXI registers came 1.17 ns early at the slow corner on extraction. The trim
+added 8 stages and took one off again, no port register needed a delay
+buffer, and the repair changed 450 cells. Sign-off's extraction then gives
++0.007 ns of phase at the slow corner and +0.006 ns at the fast one (Runs,
+037).
 
 The bounds of the trim leave room for the 10 to 20 ps by which the flow's
 measure and sign-off's differ. ``make clock-figures`` reads the same figures
@@ -820,6 +904,12 @@ goals read, and its layout, decks and timing groups
   mcon, met1, via and met2, and via2 to met5 stay as release 2.0 drew them
   (Runs, 031).
 
+On release 3.0 the trial makes ``ID[31:24]`` read 21h with the same stage and
+goal. The cluster's mux lands at (1276, 1526) um on release 3.0's placement,
+478 um in sum from the nets it joins, and the change adds 441 um on li1 to
+met2, so the stage stops at its wire check and the goal stays open (Runs,
+036).
+
 Verification
 ------------
 
@@ -920,3 +1010,8 @@ the floorplan holds 45.36%.
 Release 2.0 changes the RTL in one place only, the layout revision of
 ``ID[31:24]`` (10h). Synthesis counts 55,596 cells and 10,485 registers. The
 outline, pins and power grid are release 1.0's.
+
+Release 3.0 again changes only the layout revision (20h), and synthesis counts
+55,700 cells by sign-off's count. Its layout differs in the clock tree
+(Clock trees) and in the scan chains' order, which follows the tree. The
+outline, pins, SRAM places and power grid are release 2.0's.
