@@ -18,13 +18,16 @@ export CLOCK_REPEATER_SPACING = 600
 export CLOCK_TAP_SINKS = 70
 export CLOCK_LEAF_SIZE = 30
 export CLOCK_LEAF_SPAN = 400
-export CLOCK_GATE_SLEW = 0.5
+export CLOCK_LEAF_SLEW = 0.14
+export CLOCK_GATE_LOADS = 8
+export CLOCK_GATE_SLEW = 0.4
 export CLOCK_BALANCE_LATE = 0.1
 export CLOCK_BALANCE_STEPS = 0.25 0.2 0.2
 
 # The builder's slew aim of 143 ps at the slow corner gave three to five
-# levels under a tap; 220 ps keeps sign-off's 150 ps at the typical corner.
-export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew 0.5 -no_tree_balance -max_slew 0.22
+# levels under a tap. At 220 ps some of its clkbuf_4 leaves gave over 150 ps
+# at the typical corner, and 180 ps keeps them under it.
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew 0.5 -no_tree_balance -max_slew 0.18
 export PRE_CTS_TCL = $(backend_dir)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(backend_dir)/post_cts.tcl

@@ -91,6 +91,50 @@ if { [info exists ::env(CLOCK_ESTIMATE_TCL)] } {
 set kept [get_cells -quiet {clk_port_buffer clock_trunk* clock_tap_* clock_leaf_* clock_gate_driver*}]
 unset_dont_touch $kept
 
+# LEAF SPLITS
+# A leaf whose registers spread drives more wire than its count suggests.
+# Sign-off holds register clock pins to 150 ps of slew at the typical corner,
+# and extraction read up to half as much again as this estimate on wire-heavy
+# leaves, so a leaf over CLOCK_LEAF_SLEW at the slow corner is halved, its
+# second half on a new leaf beside the first, until none is.
+set splits 0
+for { set round 0 } { $round < 4 } { incr round } {
+  estimate_parasitics -placement
+  set heavy {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match clock_leaf_* [$inst getName]] && \
+        [get_property [get_pins "[$inst getName]/X"] slew_max] > $::env(CLOCK_LEAF_SLEW) } {
+      lappend heavy $inst
+    }
+  }
+  if { [llength $heavy] == 0 } {
+    break
+  }
+  foreach leaf $heavy {
+    set loads [lmap iterm [[[$leaf findITerm X] getNet] getITerms] {
+      if { [$iterm isInputSignal] } { set iterm } else { continue }
+    }]
+    if { [llength $loads] < 2 } {
+      continue
+    }
+    lassign [cluster [lmap load $loads { pin_place $load }] [expr {([llength $loads] + 1) / 2}]] centres members
+    set copy [place_clock_cell [$leaf getMaster] clock_leaf_split_$splits [lindex $centres 1]]
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    set copy_net [clock_net clock_leaf_split_${splits}_out]
+    [$copy findITerm X] connect $copy_net
+    foreach index [lindex $members 1] {
+      set load [lindex $loads $index]
+      $load disconnect
+      $load connect $copy_net
+    }
+    set centre [lindex $centres 0]
+    $leaf setLocation [expr {[lindex $centre 0] - [[$leaf getMaster] getWidth] / 2}] \
+      [expr {[lindex $centre 1] - [[$leaf getMaster] getHeight] / 2}]
+    incr splits
+  }
+}
+utl::info FLW 969 "$splits clock leaves split"
+
 # GATE DRIVERS
 # A gate whose registers or leaves spread far drives more wire than
 # sdlclkp_4 may (449 fF against 334 fF on an input register gate). Such a

@@ -187,9 +187,10 @@ utl::info FLW 960 "$moved_gates clock gates moved to their registers"
 # The builder grows three to five levels under a gate of 60 to 160
 # registers. Each gate instead drives leaves of at most CLOCK_LEAF_SIZE
 # registers within CLOCK_LEAF_SPAN, placed at their centroids, and a gate with
-# one leaf's worth drives its registers itself. Gates of more than 16
-# registers become sdlclkp_4; smaller ones keep the size synthesis gave them,
-# since a gate's clock pin switches at the full rate. The span keeps a gate's
+# CLOCK_GATE_LOADS registers or fewer drives them itself. Sign-off holds
+# register clock pins to 150 ps of slew at the typical corner, which a
+# clkbuf_8 meets up to about 75 fF and sdlclkp_4, which every gate becomes,
+# only up to 45 fF. The span keeps a gate's
 # own wire short: an arbiter's decision gate drove its 20 registers across
 # 386 fF, over sdlclkp_4's limit, and eight leaves over an OPEN ingress
 # band took 357 fF, where four leaves of 23 are enough.
@@ -205,11 +206,8 @@ foreach port {clk s_axi_aclk} {
     set loads [lmap load [$gated_net getITerms] { if { [$load isInputSignal] } { set load } else { continue } }]
     set span [expr {$::env(CLOCK_LEAF_SPAN) * [$block getDbUnitsPerMicron]}]
     lassign [cluster [lmap load $loads { pin_place $load }] $::env(CLOCK_LEAF_SIZE) $span] centres members
-    if { [llength $centres] == 1 && [llength $loads] <= 16 } {
-      continue
-    }
     $gate swapMaster $::gate_master
-    if { [llength $centres] == 1 } {
+    if { [llength $centres] == 1 && [llength $loads] <= $::env(CLOCK_GATE_LOADS) } {
       continue
     }
     foreach centre $centres group $members {
