@@ -366,7 +366,7 @@ answer:
      - high
      - The builder balances each tap's tree against the delay behind its
        gates, so such registers come within a stage of the rest. The tree
-       stage reads 0.30 ns of skew and sign-off's extraction 0.45 ns
+       stage reads 0.33 ns of skew and the trim's extraction 0.65 ns
        (Runs, 035 and 037).
      - ``make tree-figures``, ``make clock-figures`` (skew bound 0.70 ns)
    * - CT-2
@@ -385,10 +385,12 @@ answer:
        sdlclkp_4's 334 fF, and its output and leaf slews break the 150 ps
        clock slew limit at the typical corner.
      - high
-     - Seen on the first routed layout: five gates at 336 to 449 fF and 57
-       registers over 1.5 ns of slew. Leaves now hold at most 30 registers
-       within 400 um, and a gate whose estimated output slew exceeds 0.5 ns
-       drives its leaves through a clkbuf_8 (56 gates).
+     - Seen on the first routed layouts: five gates at 336 to 449 fF and 57
+       registers over 1.5 ns of slew at the slow corner, and later 2,635
+       clock pins over 150 ps at the typical corner. Leaves hold at most 30
+       registers within 400 um and are split while the estimate reads them
+       over 0.14 ns at the slow corner (847 splits), and a gate whose output
+       exceeds 0.4 ns drives its leaves through a clkbuf_8 (124 gates).
      - sign-off ``electrical`` and ``clocks`` (clock slew), Runs, 035 and 037
    * - CT-4
      - A late port register is not corrected by the trim, which pads only
@@ -414,7 +416,9 @@ answer:
      - medium
      - The chains are stitched again by clock net after the tree (Plan,
        Clock trees). Scan inputs with hold buffers fell from 1,368 to 296,
-       and the layout holds 3.7% (Runs, 035).
+       and a layout with large leaves held 3.7%, but the leaves that the
+       slew limit needs took release 3.0 to 4.58%, which stays open
+       (Runs, 035).
      - ``make hold-area`` (limit 4%)
    * - CT-7
      - The power derivation does not reach 140.0 mW, and sharper clock
@@ -428,8 +432,9 @@ answer:
      - The balance needs far more stages than the plan's few per branch,
        since near taps must wait for far ones.
      - medium
-     - Measured: 523 stages, most of them ahead of the trunk branches toward
-       the taps nearest the pin. They take about 1 mW.
+     - Measured: 523 stages on the first candidate and 1,053 on release
+       3.0, most of them ahead of the trunk branches toward the taps nearest
+       the pin and in front of split leaves. 492 stages took 1.02 mW.
      - ``make tree-figures``, Runs, 035
    * - CT-9
      - The rule on cells on clock nets is enforced only through the don't-use

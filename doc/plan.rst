@@ -367,16 +367,14 @@ Structure
 ``flow/clock_top.tcl`` finds every sink by query and places every cell from
 the sinks' positions, with no coordinate of this layout in it.
 
-1. Gates. Each clock gate moves to the centroid of its registers. A gate of
-   more than 30 registers, or whose registers spread more than 400 um,
-   drives leaves of at most 30 registers within 400 um, each a clkbuf_8 at
-   its group's centroid. The groups come from halving the registers across
-   their wider spread. Such gates and gates of more than 16 registers become
-   sdlclkp_4.
+1. Gates. Each clock gate moves to the centroid of its registers, becomes
+   sdlclkp_4 and drives leaves of at most 30 registers within 400 um, each a
+   clkbuf_8 at its group's centroid. The groups come from halving the
+   registers across their wider spread.
 2. Taps. The 2,205 sinks are halved the same way into groups of at most 70,
    which gives 32 groups over the channel, both bands, RMB1's column and the
    SRAM field. Each group gets a clkbuf_8 tap at its centroid, and the tree
-   builder grows one tree from each tap, at a slew aim of 220 ps at the slow
+   builder grows one tree from each tap, at a slew aim of 180 ps at the slow
    corner.
 3. Trunk. A clkbuf_8 beside the pin drives the trunk. The taps are split in
    four by two halvings across their wider spread, and each part gets a
@@ -385,10 +383,15 @@ the sinks' positions, with no coordinate of this layout in it.
    600 um get repeaters. Trunk cells are clkinv_8, with one more inverter at a
    tap whose path inverts an odd number of times. The result has 27 trunk
    cells and 32 taps.
-4. Gate drivers. After the builder, a gate whose output slew exceeds 0.5 ns
-   at the slow corner on the placement estimate gets a clkbuf_8 beside it
-   (56 gates). Without them five gates drove 336 to 449 fF, over
-   sdlclkp_4's 334 fF, and 57 registers saw over 1.5 ns of slew.
+4. Leaf splits and gate drivers. After the builder, a leaf whose output slew
+   exceeds 0.14 ns at the slow corner on the placement estimate is halved,
+   the second half on a new leaf, until none is. Sign-off holds register
+   clock pins to 150 ps at the typical corner, where a clkbuf_8 reaches that
+   at about 75 fF, and leaves of 30 registers over their spread gave up to
+   341 ps (Runs, 035). A gate whose output slew then exceeds 0.4 ns gets a
+   clkbuf_8 beside it. Without those drivers five gates drove 336 to 449 fF,
+   over sdlclkp_4's 334 fF, and 57 registers saw over 1.5 ns of slew at the
+   slow corner.
 5. Balance (``flow/clock_balance.tcl``). The builder balances nothing across
    the taps. The script times the whole tree on the placement estimate,
    takes a target 0.1 ns before the latest register, and puts clkbuf_2 delay
@@ -396,7 +399,7 @@ the sinks' positions, with no coordinate of this layout in it.
    the target by a stage or more. Each stage goes as high in the tree as the
    registers below it allow, so one stage serves a whole branch. Three rounds,
    counted at 0.25, 0.2 and 0.2 ns a stage, correct what the stages really
-   add (523 stages).
+   add (1,053 stages).
 6. AXI. The builder grows the AXI tree alone from the port, with the same
    gate leaves and drivers. A chain of clkbuf_2 beside the pin then brings
    its mean arrival to the core tree's, and the trim sets it again on
@@ -456,7 +459,7 @@ at least +0.10 ns at ff_n40C_1v95.
 
 ``make tree-figures`` reports the tree stage's insertion delays, skew,
 levels, hold cells and clock power on OpenROAD's placement estimate, and
-routing starts only when they show the skew that the goals need (0.30 ns on
+routing starts only when they show the skew that the goals need (0.33 ns on
 release 3.0's tree stage).
 
 Power
@@ -471,11 +474,14 @@ changes. The clock tree takes 15.24 mW (14.52 mW in 2,215 buffers and
 - Most of a tree cell's power is the switching of the net it drives. The
   leaf nets at the registers are about the same in any tree, so what a
   designed tree saves is cells and wire above the leaves. Release 2.0's tree
-  has 2,379 cells at the tree stage and 14.61 mW on ``make tree-figures``;
-  release 3.0's has 2,060 and 13.84 mW (Runs, 035).
+  has 2,379 cells at the tree stage and 14.61 mW on ``make tree-figures``.
+  Release 3.0's first candidate had 2,060 and 13.84 mW, but the leaves and
+  gate drivers that sign-off's slew limit needs took the final tree to
+  3,686 cells and 16.53 mW (Runs, 035).
 - The balance stages and the gates made sdlclkp_4 cost back part of that:
   1.02 mW and 0.6 mW more in the gates on the second routed attempt.
-- Hold buffers at 3.7% of cell area instead of 5.0% save 0.24 mW.
+- Hold buffers at 3.7% of cell area instead of 5.0% saved 0.24 mW on that
+  candidate.
 - The 140.0 mW goal needs 3.6 mW. Neither the SRAMs nor the register clock
   pins move with the tree, since a flop's clock pin energy is flat in its
   input slew. Release 3.0 draws 144.21 mW, and the goal stays open (Runs,

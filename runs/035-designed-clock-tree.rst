@@ -59,7 +59,14 @@ No.  Change                              Tree stage   Routed       Hold   Power 
      output slew is over 0.5 ns                                                     hold +0.097
 5a   as 5, 0.1 ns setup in hand          n/a          n/a          n/a    n/a       not run: the trim's repair
                                                                                     changed 2,066 cells
-6    as 5, trim hold aim 0.14 ns         4.82, 0.30   see below    3.73%  see 037   see below
+6    as 5, trim hold aim 0.14 ns         4.82, 0.30   4.85, 0.45   3.73%  144.21    setup +0.343, hold +0.111;
+                                                                                    clock pin slew up to 341 ps
+                                                                                    at tt (own measure)
+7    leaves of 12 within 80 um, gate     n/a          5.24, 0.50   4.76%  n/a       not run; slew 0.180 ns at
+     drivers over 0.35 ns, aim 180 ps                                               ss at most
+8    leaves of 30 within 400 um, split   5.12, 0.33   5.18, 0.65   4.58%  see 037   see Runs, 037
+     while over 0.14 ns, drivers over
+     0.4 ns, aim 180 ps
 ===  ==================================  ===========  ===========  =====  ========  ==========================
 
 The sign-off figures of attempt 5 are the whole extraction's (``make
@@ -91,11 +98,31 @@ What each attempt showed:
    slew. The tree's mean fell to 4.82 ns, the hold area to 3.71%, and every
    electrical item passed. Sign-off's hold slack was +0.097 ns, under the
    +0.10 ns goal, where the trim's repair had aimed at 0.12 ns.
-6. Attempt 5 with the trim's hold aim at 0.14 ns is release 3.0's layout.
+6. Attempt 5 with the trim's hold aim at 0.14 ns met every goal of the tree,
+   the hold area and the margins, and was taken as release 3.0 until its
+   clock pins were timed at the typical corner on the record run's
+   extraction: 2,635 register clock pins over sign-off's 150 ps, up to
+   341 ps, 1,310 of them behind our leaves of 30 registers, 182 behind gate
+   drivers and 200 behind gates that drove their registers themselves. The
+   clean checkout's sign-off was stopped before its clocks check.
+7. Leaves of at most 12 registers within 80 um brought the worst clock pin to
+   0.180 ns at the slow corner on the trim's extraction (about 105 ps at the
+   typical corner), but 1,545 leaves, 134 gate drivers and 1,257 delay stages
+   put the mean at 5.24 ns and the hold area at 4.76%.
+8. Leaves of 30 within 400 um, each split while the estimate reads it over
+   0.14 ns at the slow corner (847 splits), keep the mean at 5.18 ns and the
+   skew at 0.65 ns, with the worst clock pin at 0.232 ns at the slow corner
+   on the trim's extraction. The hold area is 4.58%, over the goal. This is
+   release 3.0's layout.
+
+The ratio of the typical corner's slew to the slow corner's is about 0.58
+for these leaves (341 and 588 ps on attempt 6), which puts sign-off's 150 ps
+near 0.26 ns at the slow corner.
 
 ::
 
-    hold area: 4,600 hold buffers, 27,070 of 726,637 um2 cell area, 3.73% (limit 4%), passed
+    hold area: 4,600 hold buffers, 27,070 of 726,637 um2 cell area, 3.73% (limit 4%), passed     (attempt 6)
+    hold area: 5,632 hold buffers, 34,488 of 753,344 um2 cell area, 4.58% (limit 4%), failed     (attempt 8)
 
 Release 2.0 fails the new clock-figure bounds on its own signed-off layout
 and extraction::
@@ -130,7 +157,11 @@ near the 140.0 mW and 13.0 mW goals, which stay open (README, Targets).
 Not checked
 -----------
 
-- Attempts 1, 2a, 3, 4a and 5a were not signed off beyond the figures above.
+- Attempts 1, 2a, 3, 4a, 5a and 7 were not signed off beyond the figures
+  above. The clock pin slews of attempts 1 to 5 were not measured at the
+  typical corner, and attempts 5 and 6 broke sign-off's limit there.
+- Smaller leaves hold more hold buffers and more clock power. No attempt met
+  the slew limit with the hold area under 4%.
 - The power effect of the restitched chains alone was not measured: the
   attempt without them (5 less the restitch) was stopped in routing.
 - Gate cloning, which the plan leaves to the builder's copies (Runs, 017),
