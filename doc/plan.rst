@@ -484,7 +484,7 @@ changes. The clock tree takes 15.24 mW (14.52 mW in 2,215 buffers and
   candidate.
 - The 140.0 mW goal needs 3.6 mW. Neither the SRAMs nor the register clock
   pins move with the tree, since a flop's clock pin energy is flat in its
-  input slew. Release 3.0 draws 144.21 mW, and the goal stays open (Runs,
+  input slew. Release 3.0 draws 147.45 mW, and the goal stays open (Runs,
   035 and 037).
 
 Clock trim

@@ -64,7 +64,7 @@ No.  Change                              Tree stage   Routed       Hold   Power 
                                                                                     at tt (own measure)
 7    leaves of 12 within 80 um, gate     n/a          5.24, 0.50   4.76%  n/a       not run; slew 0.180 ns at
      drivers over 0.35 ns, aim 180 ps                                               ss at most
-8    leaves of 30 within 400 um, split   5.12, 0.33   5.18, 0.65   4.58%  see 037   see Runs, 037
+8    leaves of 30 within 400 um, split   5.12, 0.33   5.18, 0.65   4.58%  147.45    see Runs, 037
      while over 0.14 ns, drivers over
      0.4 ns, aim 180 ps
 ===  ==================================  ===========  ===========  =====  ========  ==========================
@@ -151,8 +151,11 @@ total                          143.612    144.213
 =============================  =========  =========
 
 In attempt 2, with no gate drivers, no restitched chains and no setup in
-hand, the whole layout drew 142.71 mW and its tree 14.23 mW. No attempt came
-near the 140.0 mW and 13.0 mW goals, which stay open (README, Targets).
+hand, the whole layout drew 142.71 mW and its tree 14.23 mW. Attempt 8,
+release 3.0, draws 147.45 mW, with 17.85 mW in the tree (17.18 mW in its
+clock buffers and inverters and 0.68 mW in the gates), 1.72 mW in hold
+buffers and 50.42 mW in other logic (Runs, 037). No attempt came near the
+140.0 mW and 13.0 mW goals, which stay open (README, Targets).
 
 Not checked
 -----------

@@ -43,4 +43,8 @@ Run    Date        Stage reached           WNS ns  TNS ns   Hold ns  Overflow  D
 032    2026-12-21  sign-off, release       +0.32   0.00     +0.11    n/a       0      734,554        clean checkout of 124c23c; PASS, 2.0
 033    2026-12-21  sign-off, release 1.1   +0.25   0.00     +0.13    n/a       0      739,011        clean checkout of a9b6a10 after 2.0
 034    2026-12-21  power breakdown         n/a     n/a      n/a      n/a       n/a    n/a            release 2.0: 15.24 mW clock, 12.82 pins
+035    2026-12-21  partial sign-off        +0.32   0.00     +0.10    n/a       n/a    726,637        designed clock tree, eight attempts
+036    2026-12-21  ECO, trial              n/a     n/a      n/a      n/a       n/a    753,344        21h on release 3.0: 867 um, goal missed
+037    2026-12-21  sign-off, release       +0.35   0.00     +0.14    n/a       0      753,344        clean checkout of 699f40e; release 3.0
+038    2026-12-21  sign-off, release 2.0   +0.32   0.00     +0.11    n/a       0      734,554        clean checkout of 124c23c, run 032's figures
 =====  ==========  ======================  ======  =======  =======  ========  =====  =============  ==========================================
