@@ -549,6 +549,33 @@ measure and sign-off's differ. ``make clock-figures`` reads the same figures
 from the whole sign-off's extraction and fails above 0.2 ns of phase or
 0.35 ns between a port register and its tree's mean.
 
+Slew repair
+~~~~~~~~~~~
+
+The repairs on the global routes keep slew and load with a 30% margin, and
+the antenna repair adds buffers next to far loads afterwards. On release
+3.0's first routed layout three data wires of 600 to 940 um, each driven by a
+buf_12 or inv_12 and carrying about 0.5 pF, reached 1.57 to 1.64 ns at the
+slow corner on sign-off's extraction, over the limit of 1.5 ns. The router's
+own extraction gives them 1.25 to 1.30 ns (Runs, 037 and 039).
+
+Detailed routing therefore ends with a slew repair (``flow/route_slew.tcl``):
+
+1. The layout is measured as the clock trim measures it (DEF, fill, the
+   kit's slow-corner rules and cut resistances, the open timer), and every
+   pin over 1.40 ns is listed. SRAM pins keep their own limit and are left
+   out.
+2. Each data net with a listed pin gets a buf_8 halfway between its driver
+   and the centre of its loads. Only the repeaters are legalized, and the
+   nets on both sides of each are routed again.
+3. The layout is measured again, for two rounds at most, and what is still
+   over the aim is reported.
+
+Clock nets are reported and left alone, because a repeater there would move
+the tree's arrivals after the trim. On release 3.0 one gated clock net, from
+the clock gate driver of a buffer queue to its 28 balance stages, stays at
+1.487 ns at the slow corner, under the limit by 13 ps.
+
 Resets and the sequencer
 ------------------------
 

@@ -56,3 +56,6 @@ if { $removed + $swapped > 0 } {
 
 # CLOCK TRIM
 source [file join [file dirname $::env(POST_DETAIL_ROUTE_TCL)] clock_trim.tcl]
+
+# SLEW REPAIR
+source [file join [file dirname $::env(POST_DETAIL_ROUTE_TCL)] route_slew.tcl]
