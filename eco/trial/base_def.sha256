@@ -1,1 +1,1 @@
-f7ecf1951e1bfef3139ac4e131437835ca6e9153c165f52a239362dcc1f70809  release 3.0 final DEF, written by make eco-base-digest ECO=trial
+8a25324bc47888e1de1f4b1709e1ab6fbb77a7d7a778f93f9bb19a0468142c8e  release 3.0 final DEF, written by make eco-base-digest ECO=trial
