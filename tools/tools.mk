@@ -43,10 +43,14 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(LAYPNR) \
-	CLOCK_ESTIMATE_TCL=$(CURDIR)/$(ROUTER_CLOCK_ESTIMATE)
+	CLOCK_ESTIMATE_TCL=$(CURDIR)/$(ROUTER_CLOCK_ESTIMATE) \
+	TRIM_REPAIR_TCL=$(CURDIR)/$(ROUTER_TRIM_REPAIR)
 
 # The tree's balance times the clock on this estimate (see the script)
 ROUTER_CLOCK_ESTIMATE := tools/clock_estimate.tcl
+
+# The clock trim's timing repair takes the router's own options
+ROUTER_TRIM_REPAIR := tools/trim_repair.tcl
 
 # The router's run record fails a saved stage on a constraint that matches nothing, an unconstrained
 # endpoint, an unclocked register, an illegal macro, a supply pin off the grid or a broken supply net.
