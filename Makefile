@@ -40,7 +40,7 @@ PLACED_NETLIST := $(PLACED).v
 FLOORPLAN_DEF := $(RESULTS)/2_floorplan.odb.def
 # The stages after placement have settings and hooks of their own, which leave placement as it is
 BACKEND_SETTINGS = flow/backend.mk $(sort $(wildcard flow/cts*.tcl flow/post_cts.tcl flow/grt*.tcl flow/clock_*.tcl flow/scan_reorder.tcl \
-	flow/route*.tcl flow/eco*.tcl flow/final*.tcl) $(ROUTER_CLOCK_ESTIMATE))
+	flow/route*.tcl flow/eco*.tcl flow/final*.tcl) $(ROUTER_CLOCK_ESTIMATE) $(ROUTER_TRIM_REPAIR))
 FLOW_SETTINGS = flow/config.mk flow/floorplan.mk \
 	$(filter-out $(BACKEND_SETTINGS),$(sort $(wildcard flow/*.tcl))) $(FUNC_SDC) \
 	$(CELL_DIR)/dont_use.mk $(CELL_DIR)/dont_use.tcl $(SRAM_LIB) $(SRAM_LEF)

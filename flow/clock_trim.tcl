@@ -285,11 +285,17 @@ foreach net [$block getNets] {
 # out. Hold is padded only where it misses the margin, because padding every
 # end near it took 3,350 buffers for 41 ends. The margin is 0.14 ns, because
 # the routes that the repair itself changes took 23 ps off an aim of 0.12 ns
-# at sign-off on the designed tree.
+# at sign-off on the designed tree. The router's own options for cell moves
+# and for padding missed ends only come from its file in the tools.
+set router_options {}
+if { [info exists ::env(TRIM_REPAIR_TCL)] } {
+  source $::env(TRIM_REPAIR_TCL)
+  set router_options $::trim_repair_options
+}
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
-repair_timing -setup_margin 0.3 -hold_margin 0.14 -hold_missed_only -skip_pin_swap -skip_buffer_removal \
-  -skip_last_gasp -skip_cell_moves -verbose
+repair_timing -setup_margin 0.3 -hold_margin 0.14 -skip_pin_swap -skip_buffer_removal -skip_last_gasp \
+  {*}$router_options -verbose
 set held {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] \
