@@ -25,16 +25,16 @@ Clocks
 The chip's tree must balance its leaves against the block's insertion delay,
 from the clock pin to the registers. The figures below are release 3.0's,
 measured on the layout that sign-off judged with its extraction (``make
-clock-figures``, Runs, 037), from the pins without a driver, over the
+clock-figures``, Runs, 039), from the pins without a driver, over the
 registers on port paths. The SRAMs' clock pins are not counted.
 
 ==================================  ==============  ==============  ==============  ==============
 Figure (ns)                         ``clk``, slow   ``clk``, fast   AXI, slow       AXI, fast
 ==================================  ==============  ==============  ==============  ==============
 insertion delay, min to max         4.88 to 5.43    1.70 to 1.86    4.91 to 5.26    1.71 to 1.85
-mean insertion delay                5.18            1.78            5.11            1.79
+mean insertion delay                5.17            1.78            5.11            1.79
 skew                                0.55            0.16            0.35            0.14
-mean over all registers             5.18            1.79            5.11            1.79
+mean over all registers             5.17            1.79            5.11            1.79
 ==================================  ==============  ==============  ==============  ==============
 
 The slow corner is ss_100C_1v60 with maximum RC, the fast one ff_n40C_1v95
@@ -282,23 +282,23 @@ Nothing else of the function changes. Release 3.0's outline, pins, pin
 layers, supply straps, SRAM places and obstructions are those of release 2.0,
 and its LEF abstract equals release 2.0's line for line but for the pins'
 antenna figures, which follow the new routing inside and which the chip's
-antenna check reads (Runs, 037). What the chip sees move from 2.0 to 3.0:
+antenna check reads (Runs, 037 and 039). What the chip sees move from 2.0 to 3.0:
 
 ==================================  ==============  ==============
 Figure                              Release 2.0     Release 3.0
 ==================================  ==============  ==============
-Setup slack, ss_100C_1v60           +0.323 ns       +0.353 ns
+Setup slack, ss_100C_1v60           +0.323 ns       +0.354 ns
 Hold slack, ff_n40C_1v95            +0.112 ns       +0.141 ns
-Mean core clock arrival, slow       6.001 ns        5.223 ns
+Mean core clock arrival, slow       6.001 ns        5.222 ns
 Mean AXI clock arrival, slow        5.936 ns        5.145 ns
 Mean core clock arrival, fast       2.060 ns        1.805 ns
 Mean AXI clock arrival, fast        2.093 ns        1.805 ns
 Port registers from the mean        0.299 ns        0.299 ns
-Workload power (estimate)           143.61 mW       147.45 mW
-Wire length                         8,704,486 um    9,069,669 um
+Workload power (estimate)           143.61 mW       147.43 mW
+Wire length                         8,704,486 um    9,065,601 um
 ==================================  ==============  ==============
 
-Release 2.0's figures are from Runs, 032, and release 3.0's from Runs, 037.
+Release 2.0's figures are from Runs, 032, and release 3.0's from Runs, 039.
 The clock arrivals are sign-off's, over all registers with the clock port's
 driving cell. At the slow corner both trees arrive about 0.8 ns earlier than
 in release 2.0, and about 0.3 ns earlier at the fast corner (Clocks), so the
@@ -315,9 +315,9 @@ the whole sign-off judged and from the parasitics of that run's own
 extraction. It stops when the run's report is missing, its verdict is not
 one of ``SIGNOFF_VERDICTS`` (SIGNOFF PASS unless given), the DEF or GDS
 differs from the one it judged, or a corner's SPEF is missing. Release 3.0's
-clean run is SIGNOFF FAIL (README, Releases), so its views were written with
-``SIGNOFF_VERDICTS="PASS OPEN FAIL"`` to show that they build and read back
-(Runs, 037). The views are built and never committed.
+clean run is SIGNOFF OPEN, with the power goal open (README, Releases), so
+its views were written with ``SIGNOFF_VERDICTS="PASS OPEN"`` (Runs, 039).
+The views are built and never committed.
 
 ==================================  ===========================================================
 File                                Contents

@@ -484,8 +484,8 @@ changes. The clock tree takes 15.24 mW (14.52 mW in 2,215 buffers and
   candidate.
 - The 140.0 mW goal needs 3.6 mW. Neither the SRAMs nor the register clock
   pins move with the tree, since a flop's clock pin energy is flat in its
-  input slew. Release 3.0 draws 147.45 mW, and the goal stays open (Runs,
-  035 and 037).
+  input slew. Release 3.0 draws 147.43 mW, and the goal stays open (Runs,
+  035 and 039).
 
 Clock trim
 ~~~~~~~~~~
@@ -554,7 +554,7 @@ Slew repair
 
 The repairs on the global routes keep slew and load with a 30% margin, and
 the antenna repair adds buffers next to far loads afterwards. On release
-3.0's first routed layout three data wires of 600 to 940 um, each driven by a
+3.0's first routed layout three data wires of 690 to 990 um, each driven by a
 buf_12 or inv_12 and carrying about 0.5 pF, reached 1.57 to 1.64 ns at the
 slow corner on sign-off's extraction, over the limit of 1.5 ns. The router's
 own extraction gives them 1.25 to 1.30 ns (Runs, 037 and 039).
@@ -573,7 +573,7 @@ Detailed routing therefore ends with a slew repair (``flow/route_slew.tcl``):
 
 Clock nets are reported and left alone, because a repeater there would move
 the tree's arrivals after the trim. On release 3.0 one gated clock net, from
-the clock gate driver of a buffer queue to its 28 balance stages, stays at
+the clock gate driver of a buffer queue to 26 balance stages, stays at
 1.487 ns at the slow corner, under the limit by 13 ps.
 
 Resets and the sequencer
