@@ -68,7 +68,7 @@ corner outside the SRAMs is now on the clock net above, and the clock gate drive
 against its limit of 585.9 fF, as in Runs, 037.
 
 After the clean run the trim's two router options moved into the tools'
-folder (a8aca2b). The tree, routing and finishing stages ran again on the
+folder (8dc75a4). The tree, routing and finishing stages ran again on the
 working build with them and gave the same final DEF digest, and a CI run in
 a fresh clone of that commit passed in 10 minutes 21 seconds.
 
@@ -204,5 +204,5 @@ Not checked
 - The gated clock net at 1.487 ns is 13 ps under the limit, with no repair.
   A second clock gate driver or a split of its balance stages would give it
   room, and would move the tree's arrivals.
-- laypnr's own extraction of the three nets was not compared with the
+- The router's own extraction of the three nets was not compared with the
   measure's.
