@@ -298,7 +298,8 @@ Workload power (estimate)           143.61 mW       147.43 mW
 Wire length                         8,704,486 um    9,065,601 um
 ==================================  ==============  ==============
 
-Release 2.0's figures are from Runs, 032, and release 3.0's from Runs, 039.
+Release 2.0's figures are from Runs, 032, and release 3.0's from Runs, 039
+(repeated from an empty build/ in Runs, 041).
 The clock arrivals are sign-off's, over all registers with the clock port's
 driving cell. At the slow corner both trees arrive about 0.8 ns earlier than
 in release 2.0, and about 0.3 ns earlier at the fast corner (Clocks), so the

@@ -49,4 +49,5 @@ Run    Date        Stage reached           WNS ns  TNS ns   Hold ns  Overflow  D
 038    2026-12-21  sign-off, release 2.0   +0.32   0.00     +0.11    n/a       0      734,554        clean checkout of 124c23c, run 032's figures
 039    2026-12-21  sign-off, release       +0.35   0.00     +0.14    n/a       0      753,389        slew repair; clean checkout of b6e78e0, OPEN
 040    2026-12-21  sign-off, release 2.0   +0.32   0.00     +0.11    n/a       0      734,554        clean checkout of 124c23c after 3.0, PASS
+041    2026-12-21  sign-off, release       +0.35   0.00     +0.14    n/a       0      753,389        b6e78e0 from an empty build/, OPEN
 =====  ==========  ======================  ======  =======  =======  ========  =====  =============  ==========================================
