@@ -28,7 +28,7 @@ sdc = ["constraints/shift.sdc"]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the core reset is asynchronous at the pin and passes a two-flop synchronizer"
+reason = "the core reset is asynchronous at the pin and passes a two-flop synchronizer, whose output every consumer takes through one more flop; the sequencer holds the request for two clk cycles, so an s_axi_aclk edge takes even a one-cycle request"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
