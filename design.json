@@ -57,7 +57,7 @@
       "tb"
     ],
     "defines": [
-      "LAYOUT_REVISION=8'h20"
+      "LAYOUT_REVISION=8'h30"
     ],
     "data": [],
     "seconds": 40,
