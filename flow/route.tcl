@@ -59,3 +59,6 @@ source [file join [file dirname $::env(POST_DETAIL_ROUTE_TCL)] clock_trim.tcl]
 
 # SLEW REPAIR
 source [file join [file dirname $::env(POST_DETAIL_ROUTE_TCL)] route_slew.tcl]
+
+# SETUP SIZING
+source [file join [file dirname $::env(POST_DETAIL_ROUTE_TCL)] route_setup.tcl]
