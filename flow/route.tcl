@@ -54,10 +54,15 @@ if { $removed + $swapped > 0 } {
 }
 
 
+# CLOCK NET SLEW
+set ::slew_kinds clock
+source [file join [file dirname $::env(POST_DETAIL_ROUTE_TCL)] route_slew.tcl]
+
 # CLOCK TRIM
 source [file join [file dirname $::env(POST_DETAIL_ROUTE_TCL)] clock_trim.tcl]
 
 # SLEW REPAIR
+set ::slew_kinds data
 source [file join [file dirname $::env(POST_DETAIL_ROUTE_TCL)] route_slew.tcl]
 
 # SETUP SIZING

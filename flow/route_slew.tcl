@@ -3,10 +3,17 @@
 # can come out of detailed routing with up to 1.65 ns of slew at the slow
 # corner, against the limit of 1.5 ns. The routed layout is measured here as
 # the clock trim measures it, and each data net with a pin over the aim gets
-# a repeater halfway between its driver and its loads. Clock nets are only
-# reported, because a repeater there would move the tree's arrivals.
+# a repeater halfway between its driver and its loads. A repeater on a clock
+# net would move the tree's arrivals by a stage, so a clock net over the aim
+# is only mended where a gate driver drives it: the driver is copied, and
+# each copy drives the loads on its half of the net. That pass runs before
+# the clock trim (::slew_kinds clock), so that the trim and its hold repair
+# see the tree as it stays, and the pass on data nets after it (::slew_kinds
+# data) only reports clock nets.
 set ::slew_dir $::env(RESULTS_DIR)/route_slew
-file delete -force $::slew_dir
+if { $::slew_kinds eq "clock" } {
+  file delete -force $::slew_dir
+}
 file mkdir $::slew_dir
 set ::slew_aim 1.40
 set ::slew_buffer sky130_fd_sc_hd__buf_8
@@ -44,11 +51,51 @@ proc slew_point { object } {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-# Adds one repeater to each data net over the aim, and returns their number
+# Gives half the loads of a gate driver's net to a copy of the driver beside
+# them, and returns the copy
+proc slew_split_driver { net driver loads } {
+  set block [ord::get_db_block]
+  set inst [$driver getInst]
+  set points [lmap load $loads { slew_point $load }]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set order [lsort -real -indices [lmap point $points { lindex $point $axis }]]
+  set moved [lrange $order [expr {[llength $order] / 2}] end]
+  set x 0.0
+  set y 0.0
+  foreach index $moved {
+    set x [expr {$x + [lindex $points $index 0] / [llength $moved]}]
+    set y [expr {$y + [lindex $points $index 1] / [llength $moved]}]
+  }
+  set master [$inst getMaster]
+  set name [$inst getName]_split
+  set copy [odb::dbInst_create $block $master $name]
+  $copy setLocation [expr {int($x) - [$master getWidth] / 2}] [expr {int($y) - [$master getHeight] / 2}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block ${name}_out]
+  $copy_net setSigType CLOCK
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $copy_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$copy findITerm X] connect $copy_net
+  foreach index $moved {
+    set load [lindex $loads $index]
+    $load disconnect
+    $load connect $copy_net
+  }
+  return $copy
+}
+
+# Adds one repeater to each data net over the aim, or a driver copy to a gate
+# driver's clock net, and returns their number
 proc slew_round { nets round } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set new_cells {}
+  set split_nets {}
   set touched {}
   global_route -start_incremental
   dict for {name slew} $nets {
@@ -76,6 +123,18 @@ proc slew_round { nets round } {
     }
     set clock [expr {[$net getSigType] eq "CLOCK"}]
     set clock [expr {$clock || [regexp {__(clkbuf|clkinv|s?dlclkp)_} $driver_cell]}]
+    if { $::slew_kinds eq "clock" && !$clock } {
+      continue
+    }
+    if { $::slew_kinds eq "clock" && $driver ne {} && [llength $loads] > 1 && \
+         ![catch { $driver getInst } inst] && [string match clock_gate_driver* [$inst getName]] } {
+      set copy [slew_split_driver $net $driver $loads]
+      utl::info FLW 996 [format "round %d, clock net %s at %.3f ns: %s drives %d of its %d loads" $round \
+        $name $slew [$copy getName] [expr {[llength $loads] - [llength $loads] / 2}] [llength $loads]]
+      lappend new_cells $copy
+      lappend split_nets $net
+      continue
+    }
     if { $clock || $driver eq {} || [llength $loads] == 0 } {
       utl::warn FLW 993 [format "round %d, net %s at %.3f ns left alone (clock net or no driver)" $round $name $slew]
       continue
@@ -120,6 +179,11 @@ proc slew_round { nets round } {
       }
     }
   }
+  foreach net $split_nets {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   global_route -end_incremental
   if { [llength $new_cells] > 0 } {
     detailed_route {*}$::all_args
@@ -130,11 +194,13 @@ proc slew_round { nets round } {
 # ROUNDS
 # The last measure checks the repairs, and is only reported.
 for { set round 0 } { 1 } { incr round } {
-  set nets [slew_measure slew$round]
+  set nets [slew_measure $::slew_kinds$round]
   if { $round == 2 || [dict size $nets] == 0 || [slew_round $nets [expr {$round + 1}]] == 0 } {
     break
   }
 }
-dict for {name slew} $nets {
-  utl::warn FLW 995 [format "net %s still has %.3f ns of slew at the slow corner" $name $slew]
+if { $::slew_kinds eq "data" } {
+  dict for {name slew} $nets {
+    utl::warn FLW 995 [format "net %s still has %.3f ns of slew at the slow corner" $name $slew]
+  }
 }
