@@ -1,19 +1,19 @@
 name,figure,value
 sas_ecm,bench_open_cycles,11
 sas_ecm,bench_pairs_per_cycle,16
-sas_ecm,cell_area_um2,753389
+sas_ecm,cell_area_um2,804679
 sas_ecm,core_area_um2,4.72917e+06
 sas_ecm,die_area_um2,4.82765e+06
-sas_ecm,excepted_endpoints,1926
+sas_ecm,excepted_endpoints,12
 sas_ecm,exceptions,8
-sas_ecm,hold_slack_ns,0.141062
+sas_ecm,hold_slack_ns,0.133841
 sas_ecm,max_delays_ns,26
 sas_ecm,period_ns,12.5
-sas_ecm,power_mw,147.429
-sas_ecm,setup_slack_ns,0.354259
-sas_ecm,synth_cells,55700
+sas_ecm,power_mw,155.659
+sas_ecm,setup_slack_ns,0.356712
+sas_ecm,synth_cells,58844
 sas_ecm,timed_endpoints,46169
-sas_ecm,wire_length_um,9.0656e+06
+sas_ecm,wire_length_um,9.57257e+06
 sas_ecm_rev1,bench_open_cycles,11
 sas_ecm_rev1,bench_pairs_per_cycle,16
 sas_ecm_rev1,cell_area_um2,739011
