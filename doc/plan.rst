@@ -149,8 +149,8 @@ at most 7 / (4 + *L*) pairs a cycle while a run is open. A 6 Gb/s phy on a
 3 Gb/s connection puts one data dword in each pair, and the slower phy needs
 0.94 of them a cycle. It gets that rate for *L* up to 3 and 0.875 at *L* = 4.
 
-The first credit reaches the faster phy's pins two cycles after the connection
-is set up in the datapath.
+The first credit reaches the faster phy's pins in the fourth cycle after the
+ACCEPT.
 
 Timing
 ~~~~~~
@@ -227,10 +227,16 @@ destination group *g*.
   because a hop cannot take two without breaking the bound below.
 - A pending OPEN bids in one token only. Its group is chosen in the cycle after
   capture (Interface, Normal operation) and kept until the OPEN is answered.
-- All wait-time counters advance together, on the edge before the one that
-  registers a circle's first group best. The microsecond prescaler counts in
-  steps of four cycles. All bids in a circle are therefore compared at one
-  count.
+- Wait-time counters step only on the microsecond tick, on the edge before
+  the one that registers a circle's first group best. The microsecond
+  prescaler counts in steps of four cycles. All bids in a circle are therefore
+  compared at one count.
+- A counter at 8000h or above steps once every 1,000 ticks (Interface, Normal
+  operation). The thousand counts from the OPEN's capture or from the tick
+  that took its counter to 8000h, so each phy has a millisecond prescaler of
+  its own, behind the counter's clock gate. Counting 0 to 999 takes 10 bits,
+  so the sixteen prescalers add 160 registers. One shared prescaler would let
+  a counter step up to 1 ms early.
 
 Decisions
 ~~~~~~~~~
@@ -242,15 +248,20 @@ Decisions
   as a destination on the same edge. Accepting phy *d* as a destination
   cancels *d*'s own OPEN with RETRY, also when that OPEN was captured in the two
   cycles before the homes can see it.
+- A winner that holds a claim on its former blocker (`Partial pathways`_) may
+  be accepted on it while the blocker's own OPEN is outstanding, which that
+  accept cancels with RETRY. When the blocker's OPEN is itself accepted on the
+  same edge, the claim's accept is answered RETRY.
 - The rate-match buffers are shared between homes. The decisions of one edge
   claim them through a fixed-priority grant, lowest home first, and a loser is
   answered RETRY.
 - The up to four decisions of an edge are broadcast to all arbiters and
   trackers in the next cycle. Each arbiter removes those sources from its
   group bests and its token, and each tracker drops entries that name them,
-  before it compares or times again. The sources of the returning tokens, and
-  phys whose ``phy_ready`` falls, are left out of the group bests registered
-  on the decision edge itself. These are the pipeline's only bypasses.
+  before it compares or times again. The sources of the returning tokens, phys
+  whose ``phy_ready`` falls and phys taken on a claim are left out of the group
+  bests registered on the decision edge itself. These are the pipeline's only
+  bypasses.
 - A request released from a tracker on a decision edge is not in the group
   bests registered on that edge, so for two of the four tokens it enters the
   circle after next (Interface, Partial pathways).
@@ -297,9 +308,21 @@ and a partial pathway timer in microseconds.
   lowest-numbered such phy. A request has at most one entry.
 - While the entry stands, the blocked phy is masked from all group bests. Its
   OPEN stays pending and keeps its token group.
-- The entry is dropped when the broadcast names the blocker or the blocked phy,
-  or when either phy's ``phy_ready`` falls. A blocked request still pending
-  then bids again in the next circle.
+- The entry is released on the first decision edge after the blocker's OPEN
+  is answered or voided. A flag in the entry keeps that end from being missed
+  between edges. The blocked request then bids again, in the next circle or
+  the one after (Decisions). An entry whose blocked request is voided or
+  answered is freed at once.
+- A released request claims its former blocker until it is decided. Each phy
+  holds a claim valid bit and the blocker's 2-bit slot, 48 registers over the
+  sixteen phys. Two bits suffice because the blocker lies in the group that
+  the request bids for, which is kept from capture. Each home selects the
+  claim of the incoming token's source (a 16:1 select of 3 bits) and offers
+  the slot's phy as destination when no eligible phy of its group is idle and
+  that phy is not in a connection. Without the claim, a blocker that raises
+  its next OPEN in the cycle after its status is outstanding again when the
+  released request is decided, and blocks it with a new entry and a new
+  deadline every time.
 - Timers count on the microsecond tick. At ``PP_TIMEOUT`` the entry ends in
   pathway recovery at the next decision edge, compared as Interface, Partial
   pathways gives.
@@ -571,10 +594,42 @@ Detailed routing therefore ends with a slew repair (``flow/route_slew.tcl``):
 3. The layout is measured again, for two rounds at most, and what is still
    over the aim is reported.
 
-Clock nets are reported and left alone, because a repeater there would move
-the tree's arrivals after the trim. On release 3.0 one gated clock net, from
-the clock gate driver of a buffer queue to 26 balance stages, stays at
-1.487 ns at the slow corner, under the limit by 13 ps.
+A repeater on a clock net would move the tree's arrivals by a stage, so
+clock nets get a pass of their own before the clock trim. A net over the aim
+that a gate driver drives gets a copy of the driver beside the far half of
+its loads, and the trim and its hold repair then see the tree as it stays.
+The pass after the trim only reports clock nets. On release 4.0 the gated
+clock of group 3's rate-match buffer, a clkbuf_8 feeding 47 leaves and
+balance stages, reached 2.018 ns at the slow corner and one split took it
+under the aim. Split after the trim instead, it left hold at the fast corner
+at +0.035 ns (Runs, 042).
+
+Setup sizing
+~~~~~~~~~~~~
+
+The setup repair after global routing works on the router's estimate, with
+input and output budgets counted from the reference registers that the tree
+stage chose. Sign-off chooses them again on its own extraction. On release
+4.0's first layouts its reference arrived 0.12 ns later than the router's, and
+the paths from the ``phy_close`` ports to the transmit clock gates kept only
+0.19 to 0.23 ns against the 0.25 ns margin. Raising the repair's margin to
+0.35 ns did not reach them (Runs, 042).
+
+After the slew repair, detailed routing therefore ends with a setup sizing
+(``flow/route_setup.tcl``):
+
+1. The layout is measured as for the slew repair, with the port budgets set
+   again from the constraints on that extraction, and every path under
+   0.32 ns is listed. A net whose wire delay on such a path exceeds 0.30 ns
+   is listed for a repeater, and a cell whose own delay exceeds 0.30 ns for
+   sizing.
+2. Each listed net gets a repeater as in the slew repair. Each listed cell
+   takes the next drive strength of its own function that the cell list
+   allows. Registers, clock cells, hold buffers, port buffers and cells that
+   the flow keeps are left alone. Only the new and sized cells are legalized,
+   and their nets are routed again.
+3. The layout is measured again, for two rounds at most, and what is still
+   under the aim is reported.
 
 Resets and the sequencer
 ------------------------
@@ -582,12 +637,22 @@ Resets and the sequencer
 The behavior at the pins is given in Interface, Resets.
 
 - ``rst_n`` passes a two-flop synchronizer. Its raw value reaches nothing else.
-- The synchronized request drives a sequencer. On assertion it drops
-  ``phy_ready`` and stops the AXI slave from starting accesses. A sequencer
-  flop on ``axi_clk`` takes the request at the next ``axi_clk`` edge, and the
-  core logic is in reset from the core edge after it.
-- On release the core logic leaves reset first, and ``phy_ready`` and the slave
-  return one cycle later.
+- The synchronized request drives a sequencer. A flop on ``core_clk`` takes it
+  at every edge, and it is the only reader of the synchronizer output. A
+  second flop holds its value one cycle longer, and every consumer takes
+  their OR. It drops ``phy_ready`` on every phy at
+  the next edge and stops the AXI slave from starting accesses. A sequencer
+  flop on ``axi_clk`` takes the OR at the next ``axi_clk`` edge, and the core
+  logic is in reset from the core edge after it.
+- The synchronizer output falls asynchronously, and after a short ``rst_n``
+  pulse its fall can reach the first flop just too late for an edge, so that
+  flop may be high for one cycle only. Held for two cycles, the request spans
+  an ``axi_clk`` edge in every case. The ``phy_ready`` flops see the fall only
+  through the sequencer's flops, so they all fall at one edge.
+- On release the core logic leaves reset at the core edge after the
+  ``axi_clk`` edge that takes the request low, and ``phy_ready`` rises one
+  edge later. The slave may start an access at that ``axi_clk`` edge, since
+  the access reaches the register file two core edges later.
 - A request that finds the core in reset gets no acknowledge, and the slave
   ends the access with SLVERR.
 - ``s_axi_aresetn`` resets the slave alone. A request handed to the core is
@@ -994,8 +1059,9 @@ requests collide:
   group best carries a bid that has left, and that a request released from a
   tracker bids in the round that Interface, Partial pathways gives.
 
-The models leave out stream data, credits and counter values. Each
-counterexample they find becomes a bench case.
+The models leave out stream data, credits, counter values and the claim of
+a released request on its former blocker. Each counterexample they find
+becomes a bench case.
 
 The bench has known gaps:
 
@@ -1048,3 +1114,15 @@ Release 3.0 again changes only the layout revision (20h), and synthesis counts
 55,700 cells by sign-off's count. Its layout differs in the clock tree
 (Clock trees) and in the scan chains' order, which follows the tree. The
 outline, pins, SRAM places and power grid are release 2.0's.
+
+Release 4.0 reads 30h in ``ID[31:24]`` and changes the RTL in three more
+places: the reset sequencer holds its request for two cycles (Resets and the
+sequencer), the wait-time counters count milliseconds from 8000h (Arbitration
+pipeline), and a request released from a tracker claims its former blocker
+(Partial pathways). These add 209 registers: 160 in the millisecond
+prescalers, 48 in the claims and one in the sequencer.
+
+Synthesis of release 4.0 counts 58,852 cells, 10,694 of them registers, and
+sign-off counts 58,844 (Runs, 042 and 043). The flow adds the setup sizing (Setup
+sizing) and the clock-net pass of the slew repair (Slew repair). The
+outline, pins, SRAM places and power grid settings are release 3.0's.
