@@ -23,48 +23,45 @@ Clocks
   pin.
 
 The chip's tree must balance its leaves against the block's insertion delay,
-from the clock pin to the registers. The figures below are release 3.0's,
+from the clock pin to the registers. The figures below are release 4.0's,
 measured on the layout that sign-off judged with its extraction (``make
-clock-figures``, Runs, 039), from the pins without a driver, over the
+clock-figures``, Runs, 043), from the pins without a driver, over the
 registers on port paths. The SRAMs' clock pins are not counted.
 
 ==================================  ==============  ==============  ==============  ==============
 Figure (ns)                         ``clk``, slow   ``clk``, fast   AXI, slow       AXI, fast
 ==================================  ==============  ==============  ==============  ==============
-insertion delay, min to max         4.88 to 5.43    1.70 to 1.86    4.91 to 5.26    1.71 to 1.85
-mean insertion delay                5.17            1.78            5.11            1.79
-skew                                0.55            0.16            0.35            0.14
-mean over all registers             5.17            1.79            5.11            1.79
+insertion delay, min to max         5.29 to 5.81    1.82 to 2.06    5.32 to 5.64    1.87 to 1.98
+mean insertion delay                5.59            1.94            5.50            1.93
+skew                                0.52            0.24            0.31            0.11
+mean over all registers             5.59            1.94            5.51            1.94
 ==================================  ==============  ==============  ==============  ==============
 
 The slow corner is ss_100C_1v60 with maximum RC, the fast one ff_n40C_1v95
-with minimum RC. Over all 10,483 core registers the skew is 0.65 ns at the
-slow corner. Every port register lies within 0.30 ns of its tree's mean over
-all registers at the slow corner and within 0.09 ns at the fast corner.
-
-Release 3.0's core tree reaches its registers 0.78 ns earlier at the slow
-corner and 0.26 ns earlier at the fast corner than release 2.0's (5.95 and
-2.05 ns over all registers), and the AXI tree 0.79 and 0.29 ns earlier. The
-chip's clock tree must be balanced again to these latencies, and the
-registers that meet the block's ports clocked that much earlier.
+with minimum RC. Over all 10,692 core registers the skew is 0.97 ns at the
+slow corner, above the block's own bound of 0.70 ns (README, Status). Every
+port register lies within 0.30 ns of its tree's mean over all registers at
+the slow corner and within 0.13 ns at the fast corner.
 
 The two trees are matched at the registers on paths between the clocks. The
-AXI registers there are clocked 0.006 ns behind the core registers at the
-slow corner and 0.009 ns behind them at the fast corner, where release 1.0 had
-them 1.03 and 0.32 ns ahead. The block does this itself after routing (Plan,
+AXI registers there are clocked 0.044 ns ahead of the core registers at the
+slow corner and 0.015 ns ahead of them at the fast corner, where release 1.0
+had them 1.03 and 0.32 ns ahead. The block does this itself after routing (Plan,
 Clock trim), so the phase rule above stands and the chip needs no skew
 between the two pins.
 
 What the chip sees:
 
-- Both trees are deeper than in release 1.0. The mean core arrival rose from
-  5.40 to 5.95 ns at the slow corner and from 1.87 to 2.05 ns at the fast
-  corner, and the AXI tree now has the same insertion delay as the core
-  tree, where release 1.0's was 1.0 ns shorter at the slow corner.
-- The port budgets count from each tree's mean, so the chip's registers that
-  meet the block's ports should be clocked about that mean after the edge at
-  the block's pin, about 0.55 ns later at the slow corner than for release
-  1.0, and 1.5 ns later on the AXI ports.
+- The port budgets count from each tree's mean over all registers, so the
+  chip's registers that meet the block's ports should be clocked that mean
+  after the edge at the block's pin. The last row of the table gives it from
+  the pin without a driver. Sign-off's means (Revisions) include the clock
+  port's driving cell and are later by that cell's delay.
+- On that last row, release 4.0's core tree reaches its registers 0.41 ns
+  later at the slow corner and 0.15 ns later at the fast corner than release
+  3.0's (5.17 and 1.79 ns), and the AXI tree 0.40 and 0.14 ns later (5.11
+  and 1.79 ns). The chip's clock tree must be balanced again to these
+  latencies.
 
 Resets
 ------
@@ -83,15 +80,17 @@ Resets
 At power-up both clocks must run while ``rst_n`` is low. The sequence is
 then:
 
-1. ``rst_n`` falls. At the first ``clk`` edge after the two-flop
-   synchronizer's output falls, ``phy_ready`` drops on every phy. The register
-   slave stops at the next ``s_axi_aclk`` edge, and the core enters reset at
-   the ``clk`` edge after that.
-2. ``rst_n`` rises. The core leaves reset two ``clk`` edges later, after at
-   least two cycles in reset.
-3. One cycle after that, ``phy_ready`` rises on every enabled phy and the
-   register slave accepts accesses. ``PHY_ENABLE`` resets to all phys enabled
-   (Interface, Registers), so no access is needed before traffic.
+1. ``rst_n`` falls. The sequencer takes the fall of the two-flop
+   synchronizer's output at the next ``clk`` edge, and ``phy_ready`` drops on
+   every phy at the edge after it. The register slave stops at the first
+   ``s_axi_aclk`` edge after the sequencer takes the fall, and the core enters
+   reset at the ``clk`` edge after that.
+2. ``rst_n`` rises. The core leaves reset at the sixth or seventh ``clk`` edge
+   after ``rst_n`` rises, after at least two cycles in reset.
+3. One edge after that, ``phy_ready`` rises on every enabled phy, and an
+   access presented by then completes its handshake at that edge.
+   ``PHY_ENABLE`` resets to all phys enabled (Interface, Registers), so no
+   access is needed before traffic.
 
 In test mode (``test_mode`` = 1) the synchronizer is bypassed, and ``rst_n``
 drives the core reset directly.
@@ -261,52 +260,50 @@ places.
 Revisions
 ---------
 
-Four layouts of the block are released. Revision 1 (release 1.1) is a
+Five layouts of the block are released. Revision 1 (release 1.1) is a
 metal-only change of release 1.0, so the chip could take it by respinning its
-metal masks alone. Releases 2.0 and 3.0 are new base layers, so the chip takes
-all of their masks.
+metal masks alone. Releases 2.0, 3.0 and 4.0 are new base layers, so the chip
+takes all of their masks.
 
-=========================  ======================  ========================  ======================  ========================
-                           Release 1.0             Release 1.1               Release 2.0             Release 3.0
-=========================  ======================  ========================  ======================  ========================
-``ID[31:24]``              00h                     01h                       10h                     20h
-Masks drawn anew           all                     li1 to met3               all                     all
-Spare clusters             24                      24, ``spare_phy0_21``     25, with one beside     25, as release 2.0
+=========================  ======================  ========================  ======================  ========================  ========================
+                           Release 1.0             Release 1.1               Release 2.0             Release 3.0               Release 4.0
+=========================  ======================  ========================  ======================  ========================  ========================
+``ID[31:24]``              00h                     01h                       10h                     20h                       30h
+Masks drawn anew           all                     li1 to met3               all                     all                       all
+Spare clusters             24                      24, ``spare_phy0_21``     25, with one beside     25, as release 2.0        25, as release 2.0
                                                    in use                    the register file
-Clock trees                the builder's,          as release 1.0            the builder's,          the project's own
-                           matched on the                                    trimmed on              (Plan, Clock trees),
-                           placement estimate                                extraction              trimmed on extraction
-=========================  ======================  ========================  ======================  ========================
+Clock trees                the builder's,          as release 1.0            the builder's,          the project's own         as release 3.0, with
+                           matched on the                                    trimmed on              (Plan, Clock trees),      one gate driver split
+                           placement estimate                                extraction              trimmed on extraction     before the trim
+=========================  ======================  ========================  ======================  ========================  ========================
 
-Nothing else of the function changes. Release 3.0's outline, pins, pin
-layers, supply straps, SRAM places and obstructions are those of release 2.0,
-and its LEF abstract equals release 2.0's line for line but for the pins'
-antenna figures, which follow the new routing inside and which the chip's
-antenna check reads (Runs, 037 and 039). What the chip sees move from 2.0 to 3.0:
+Releases 1.0 to 3.0 have one function, and release 4.0 mends three faults
+of it: a short core reset that could be lost, the wait time above 7FFFh,
+and an OPEN that a retrying blocker kept from an answer (README, Status).
+Its core leaves reset one ``clk`` edge later than before (Resets).
+
+Release 3.0's outline, pins, pin layers, supply straps, SRAM places and
+obstructions are those of release 2.0, and its LEF abstract equals release
+2.0's line for line but for the pins' antenna figures (Runs, 037 and 039).
+Release 4.0 is laid out with release 3.0's floorplan, pin, supply and spare
+settings, which no commit since release 3.0 has changed. Its abstract was
+not compared with release 3.0's. What the chip sees move from 3.0 to 4.0:
 
 ==================================  ==============  ==============
-Figure                              Release 2.0     Release 3.0
+Figure                              Release 3.0     Release 4.0
 ==================================  ==============  ==============
-Setup slack, ss_100C_1v60           +0.323 ns       +0.354 ns
-Hold slack, ff_n40C_1v95            +0.112 ns       +0.141 ns
-Mean core clock arrival, slow       6.001 ns        5.222 ns
-Mean AXI clock arrival, slow        5.936 ns        5.145 ns
-Mean core clock arrival, fast       2.060 ns        1.805 ns
-Mean AXI clock arrival, fast        2.093 ns        1.805 ns
-Port registers from the mean        0.299 ns        0.299 ns
-Workload power (estimate)           143.61 mW       147.43 mW
-Wire length                         8,704,486 um    9,065,601 um
+Setup slack, ss_100C_1v60           +0.354 ns       +0.357 ns
+Hold slack, ff_n40C_1v95            +0.141 ns       +0.134 ns
+Port registers from the mean, slow  0.298 ns        0.294 ns
+Workload power (estimate)           147.43 mW       155.66 mW
+Wire length                         9,065,601 um    9,572,570 um
 ==================================  ==============  ==============
 
-Release 2.0's figures are from Runs, 032, and release 3.0's from Runs, 039
-(repeated from an empty build/ in Runs, 041).
-The clock arrivals are sign-off's, over all registers with the clock port's
-driving cell. At the slow corner both trees arrive about 0.8 ns earlier than
-in release 2.0, and about 0.3 ns earlier at the fast corner (Clocks), so the
-chip's clock tree must be balanced again for release 3.0, and the registers
-that meet the block's ports clocked that much earlier. The hand-off SDCs are
-now one for each mode and corner (Hand-off views). Release 3.0's hand-off
-views replace release 2.0's as a set.
+Release 3.0's figures are from Runs, 039 (repeated from an empty build/ in
+Runs, 041), and release 4.0's from Runs, 043. The clock latencies, which
+move by 0.4 ns at the slow corner, are in Clocks. The hand-off SDCs are one
+for each mode and corner (Hand-off views), and release 4.0's views replace
+release 3.0's as a set.
 
 Hand-off views
 --------------
@@ -315,9 +312,9 @@ Hand-off views
 the whole sign-off judged and from the parasitics of that run's own
 extraction. It stops when the run's report is missing, its verdict is not
 one of ``SIGNOFF_VERDICTS`` (SIGNOFF PASS unless given), the DEF or GDS
-differs from the one it judged, or a corner's SPEF is missing. Release 3.0's
-clean run is SIGNOFF OPEN, with the power goal open (README, Releases), so
-its views were written with ``SIGNOFF_VERDICTS="PASS OPEN"`` (Runs, 039).
+differs from the one it judged, or a corner's SPEF is missing. Release 4.0's
+run is SIGNOFF OPEN, with the power goal open (README, Releases), so its views were written
+with ``SIGNOFF_VERDICTS="PASS OPEN"`` (Runs, 043).
 The views are built and never committed.
 
 ==================================  ===========================================================
