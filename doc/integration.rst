@@ -55,8 +55,7 @@ What the chip sees:
 - The port budgets count from each tree's mean over all registers, so the
   chip's registers that meet the block's ports should be clocked that mean
   after the edge at the block's pin. The last row of the table gives it from
-  the pin without a driver. Sign-off's means (Revisions) include the clock
-  port's driving cell and are later by that cell's delay.
+  the pin without a driver.
 - On that last row, release 4.0's core tree reaches its registers 0.41 ns
   later at the slow corner and 0.15 ns later at the fast corner than release
   3.0's (5.17 and 1.79 ns), and the AXI tree 0.40 and 0.14 ns later (5.11

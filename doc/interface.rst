@@ -245,9 +245,10 @@ outstanding in two cases only: *d*'s OPEN was captured too late for the
 decision to see it (see `Decision rounds`_), or the decision is a claim of *d*
 as a former blocker (see `Partial pathways`_). *d*'s OPEN is then answered
 RETRY, in the same cycle as ``phy_conn_valid[d]`` or within the two cycles
-after it, and in the same cycle for a claim. An OPEN raised after
-``phy_conn_valid[d]`` while *d* is connected is answered RETRY at ingress. A phy
-is never destination of one connection and source of another.
+after it, and in the same cycle for a claim, where it is answered
+PATHWAY_BLOCKED instead when it loses pathway recovery in that round. An OPEN
+raised after ``phy_conn_valid[d]`` while *d* is connected is answered RETRY at
+ingress. A phy is never destination of one connection and source of another.
 
 Closing
 ~~~~~~~
@@ -275,9 +276,10 @@ A request released this way claims its former blocker until it is decided. In
 that decision it takes the former blocker as destination, even when the blocker
 has raised a new OPEN since, provided that no phy of its eligible set in the
 group is idle and the blocker is in that set and not in a connection. The
-blocker's new OPEN is then answered RETRY in the cycle of its
-``phy_conn_valid`` (see `Destination acceptance and the phy's own OPEN`_),
-unless it was answered at ingress in the cycle before. If
+blocker's new OPEN is then answered in the cycle of its ``phy_conn_valid``
+(see `Destination acceptance and the phy's own OPEN`_), unless it was answered
+at ingress in the cycle before: RETRY, or, when it loses pathway recovery in
+that round, PATHWAY_BLOCKED. If
 the blocker's new OPEN is itself accepted in the same round, the released
 request is answered RETRY. So a blocker that retries at once cannot keep the
 requests it blocked from an answer.
@@ -301,7 +303,9 @@ Rate matching
 
 A connection between phys of different link rates carries its direction from
 the faster phy to the slower phy through the rate-match buffer of the slower
-phy's group. The other direction is switched directly. A buffer serves one
+phy's group. The other direction is switched directly. The link rates are
+those that the decision used, which can be up to six cycles older than its
+status (see `Normal operation`_). A buffer serves one
 connection at a time, and an OPEN whose connection would need a buffer in use
 is answered RETRY. A buffer stays in use for decisions whose status comes up to
 three cycles after its connection ends. When two requests decided in one round
@@ -330,7 +334,9 @@ byte 0 (bits 7:0) is BCh (K28.5), and its byte 1 is 4Ah, 07h, 61h or 7Bh (ALIGN
   credits that the buffer holds. Nothing from an ended connection reaches
   either phy, except one pair that the buffer had already sent on, which may
   still reach the slower phy in the first cycle in which the faster phy's
-  ``phy_ready`` is low.
+  ``phy_ready`` is low, and one receive credit, which may still reach the
+  faster phy in the first cycle in which the slower phy's ``phy_ready`` is
+  low.
 
 Streams and credits
 -------------------
@@ -370,7 +376,8 @@ connection and has not pulsed ``phy_close`` in it up to cycle *t*,
 ``phy_break[q]`` pulses in cycle *t*\ +1 (if ``phy_ready[q]`` is still high).
 The link layer of *q* then breaks the connection and pulses ``phy_close``.
 *q* is idle from the cycle after that close, or from the second cycle after it
-when the close comes in the first cycle in which ``phy_ready[p]`` is low. A
+when the close comes in the first cycle in which ``phy_ready[p]`` is low and
+*p* had not pulsed ``phy_close``. A
 partner that had already pulsed ``phy_close`` is idle from the second cycle
 after ``phy_ready[p]`` is first low.
 

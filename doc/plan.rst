@@ -250,7 +250,8 @@ Decisions
   cycles before the homes can see it.
 - A winner that holds a claim on its former blocker (`Partial pathways`_) may
   be accepted on it while the blocker's own OPEN is outstanding, which that
-  accept cancels with RETRY. When the blocker's OPEN is itself accepted on the
+  accept cancels with RETRY, or, when that OPEN loses pathway recovery on the
+  same edge, with PATHWAY_BLOCKED. When the blocker's OPEN is itself accepted on the
   same edge, the claim's accept is answered RETRY.
 - The rate-match buffers are shared between homes. The decisions of one edge
   claim them through a fixed-priority grant, lowest home first, and a loser is
