@@ -7,15 +7,17 @@ export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/func.sdc
 # CLOCK TREE
 
 # The top of the core tree is the project's own (Plan, Clock trees): a trunk
-# of clkinv_8 from the pin to taps at the centroids of groups of at most
-# CLOCK_TAP_SINKS sinks, and leaves of at most CLOCK_LEAF_SIZE registers under
+# of clkinv_8 from the pin, with a repeater every CLOCK_REPEATER_SPACING um, to
+# taps at the centroids of groups of at most CLOCK_TAP_SINKS sinks within
+# CLOCK_TAP_SPAN um, and leaves of at most CLOCK_LEAF_SIZE registers under
 # each clock gate, within CLOCK_LEAF_SPAN um. The builder grows a tree from each tap, and the post-tree
 # hook balances the whole to CLOCK_BALANCE_LATE before its latest register,
 # in rounds of clkbuf_2 stages counted at the given delays.
 export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkinv_8
 export CLOCK_TAP_CELL = sky130_fd_sc_hd__clkbuf_8
-export CLOCK_REPEATER_SPACING = 600
-export CLOCK_TAP_SINKS = 70
+export CLOCK_REPEATER_SPACING = 300
+export CLOCK_TAP_SINKS = 50
+export CLOCK_TAP_SPAN = 400
 export CLOCK_LEAF_SIZE = 30
 export CLOCK_LEAF_SPAN = 400
 export CLOCK_LEAF_SLEW = 0.14

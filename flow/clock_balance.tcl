@@ -156,6 +156,40 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 967 "$drivers clock gates driven through a clkbuf_8"
 
+# DRIVER GROUPS
+# A gate's registers can lie in two far bands, and one clkbuf_8 then drives
+# their leaves over a millimetre of wire. A driver over the gate slew gets a
+# copy beside it for each further group of its loads within CLOCK_LEAF_SPAN,
+# so that each copy drives one band.
+estimate_parasitics -placement
+set copies 0
+set span [expr {$::env(CLOCK_LEAF_SPAN) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match clock_gate_driver* [$inst getName]] } {
+    continue
+  }
+  if { [get_property [get_pins "[$inst getName]/X"] slew_max] <= $::env(CLOCK_GATE_SLEW) } {
+    continue
+  }
+  set driven [[$inst findITerm X] getNet]
+  set loads [lmap iterm [$driven getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
+  lassign [cluster [lmap load $loads { pin_place $load }] [llength $loads] $span] centres members
+  lassign [$inst getLocation] x y
+  foreach group [lrange $members 1 end] {
+    set copy [place_clock_cell [$inst getMaster] [$inst getName]_group_$copies [list $x $y]]
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    set copy_net [clock_net [$inst getName]_group_${copies}_out]
+    [$copy findITerm X] connect $copy_net
+    foreach index $group {
+      set load [lindex $loads $index]
+      $load disconnect
+      $load connect $copy_net
+    }
+    incr copies
+  }
+}
+utl::info FLW 968 "$copies gate driver copies for far load groups"
+
 set root_net [[[ord::get_db_block] findBTerm clk] getNet]
 proc core_arrivals {} {
   estimate_parasitics -placement

@@ -253,8 +253,11 @@ set root_net [clock_net clk_port_buffered]
 # TAPS
 # The core clock's sinks (register and SRAM clock pins, and the gates) are
 # grouped by place, and each group gets a tap at its centroid, which the tree
-# builder then grows a tree from.
-lassign [cluster [lmap iterm $sinks { pin_place $iterm }] $::env(CLOCK_TAP_SINKS)] centres members
+# builder then grows a tree from. A group that spread over the SRAM field made
+# the builder grow nine levels under its tap, so a group also keeps within
+# CLOCK_TAP_SPAN.
+lassign [cluster [lmap iterm $sinks { pin_place $iterm }] $::env(CLOCK_TAP_SINKS) \
+  [expr {$::env(CLOCK_TAP_SPAN) * [$block getDbUnitsPerMicron]}]] centres members
 set taps {}
 foreach centre $centres group $members number [lsearch -all $centres *] {
   if { [llength $group] == 0 } {
@@ -275,7 +278,9 @@ utl::info FLW 961 "[llength $taps] taps for [llength $sinks] core clock sinks"
 
 # TRUNK
 # The trunk is built of clkinv_8, which takes about 0.55 ns a millimetre at
-# the slow corner where clkbuf_8 takes 0.85.
+# the slow corner where clkbuf_8 takes 0.85. A branch cell drives up to four
+# wires of up to the repeater spacing, and at 600 um the root and the first
+# branch had 0.55 to 0.64 ns of slew on the placement estimate.
 set ::inversions [dict create [$root_net getName] 0]
 grow_trunk $root_net $port_point $taps clock_trunk
 utl::info FLW 962 "[llength $::top_cells] cells in the clock top"

@@ -47,7 +47,12 @@ proc trim_measure { tag } {
     set chain [dict create]
     set channel [open $::trim_dir/${tag}_$corner.txt]
     while { [gets $channel line] >= 0 } {
-      if { [lindex $line 0] eq "register" } {
+      if { [lindex $line 0] eq "sram" } {
+        lassign $line kind pin clock time
+        if { $clock eq "core_clk" } {
+          dict set result $corner sram $pin $time
+        }
+      } elseif { [lindex $line 0] eq "register" } {
         lassign $line kind pin clock time crossing port
         dict lappend times $clock $time
         if { $crossing } {
@@ -55,6 +60,8 @@ proc trim_measure { tag } {
         }
         if { $port && $clock eq "core_clk" } {
           dict set result $corner port $pin $time
+        } elseif { $port } {
+          dict set result $corner axi_port $pin $time
         }
       } else {
         regexp {axi_clock_delay_(\d+)/A} [lindex $line 1] -> stage
@@ -124,16 +131,25 @@ proc trim_round { figures round } {
   utl::info FLW 964 [format "round %d, AXI root chain: %+d stages of %.3f ns (slow) and %.3f ns (fast)" $round \
     $best_stages [dict get $figures slow stage] [dict get $figures fast stage]]
 
-  # Port registers
-  # Port registers clocked ahead of the core mean by more than the bound at the
-  # slow corner get a clkbuf_2 in front of their clock pins, one for those of
-  # each leaf. Late ones are only counted.
-  set core_mean [dict get $figures slow core_clk]
+  # Port registers and SRAMs
+  # Port registers clocked ahead of their tree's mean by more than the bound at
+  # the slow corner get a clkbuf_2 in front of their clock pins, one for those
+  # of each leaf. Late ones are only counted. The SRAM clock pins are held to
+  # the same bound against the core mean, since extraction put them up to
+  # 0.5 ns ahead of where the balance had timed them.
   set early [dict create]
   set ahead [dict create]
   set late 0
-  dict for {name time} [dict get $figures slow port] {
-    set offset [expr {$time - $core_mean}]
+  set clocked {}
+  foreach {kind clock} {port core_clk sram core_clk axi_port axi_clk} {
+    if { [dict exists $figures slow $kind] } {
+      dict for {name time} [dict get $figures slow $kind] {
+        lappend clocked $name $time [dict get $figures slow $clock]
+      }
+    }
+  }
+  foreach {name time mean} $clocked {
+    set offset [expr {$time - $mean}]
     if { $offset > $::port_register_bound } {
       incr late
     } elseif { $offset < -$::port_register_bound } {
@@ -181,7 +197,7 @@ proc trim_round { figures round } {
 
   set delayed 0
   dict for {leaf pins} $early {
-    utl::info FLW 965 [format "round %d, %d port registers on %s, up to %.3f ns ahead of the core mean" $round \
+    utl::info FLW 965 [format "round %d, %d port registers or SRAM clock pins on %s, up to %.3f ns ahead of their tree's mean" $round \
       [llength $pins] $leaf [dict get $ahead $leaf]]
     set xs {}
     set ys {}
@@ -203,7 +219,7 @@ proc trim_round { figures round } {
       -location [list [trim_mean $xs] [trim_mean $ys]] -buffer_name port_clock_delay -net_name port_clock_delayed]]
     incr delayed [llength $pins]
   }
-  utl::info FLW 966 "round $round, $delayed port registers on [dict size $early] leaves delayed,\
+  utl::info FLW 966 "round $round, $delayed port registers and SRAM clock pins on [dict size $early] leaves delayed,\
     $late later than the bound left alone"
 
   # Legalization and routing
@@ -246,14 +262,20 @@ proc trim_round { figures round } {
 set trim_rounds 3
 for { set round 0 } { 1 } { incr round } {
   set figures [trim_measure round$round]
-  set worst 0.0
   foreach corner {slow fast} {
-    set worst 0.0
-    dict for {name time} [dict get $figures $corner port] {
-      set worst [expr {max($worst, abs($time - [dict get $figures $corner core_clk]))}]
+    set worst {}
+    foreach {kind clock} {port core_clk axi_port axi_clk} {
+      set furthest 0.0
+      if { [dict exists $figures $corner $kind] } {
+        dict for {name time} [dict get $figures $corner $kind] {
+          set furthest [expr {max($furthest, abs($time - [dict get $figures $corner $clock]))}]
+        }
+      }
+      lappend worst $furthest
     }
     utl::info FLW 962 [format "round %d, %s corner: AXI less core at the crossing registers %.3f ns,\
-      port registers within %.3f ns of the core mean" $round $corner [dict get $figures $corner phase] $worst]
+      port registers within %.3f ns (core) and %.3f ns (AXI) of their tree's mean" $round $corner \
+      [dict get $figures $corner phase] {*}$worst]
   }
   if { $round == $trim_rounds || [trim_round $figures [expr {$round + 1}]] == 0 } {
     break

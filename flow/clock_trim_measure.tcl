@@ -65,9 +65,14 @@ foreach inst [concat [get_fanout -from $data_inputs -endpoints_only -only_cells 
 
 # ARRIVALS
 # One line a register clock pin: clock, arrival, crossing, port
+# One line an SRAM clock pin: clock, arrival
 set channel [open $::env(OUT).txt w]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if { [get_property [$pin instance] is_macro] } {
+    set found [arrival $pin]
+    if { $found ne {} } {
+      puts $channel [list sram [get_full_name $pin] {*}$found]
+    }
     continue
   }
   set found [arrival $pin]
