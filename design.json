@@ -57,7 +57,7 @@
       "tb"
     ],
     "defines": [
-      "LAYOUT_REVISION=8'h30"
+      "LAYOUT_REVISION=8'h40"
     ],
     "data": [],
     "seconds": 40,
