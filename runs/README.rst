@@ -53,4 +53,5 @@ Run    Date        Stage reached           WNS ns  TNS ns   Hold ns  Overflow  D
 042    2026-12-22  partial sign-off        +0.36   0.00     +0.13    n/a       n/a    804,679        release 4.0 layouts; setup sizing, clock split
 043    2026-12-22  sign-off                +0.36   0.00     +0.13    n/a       0      804,679        release 4.0 at 1b974cc; OPEN, clocks missed
 044    2026-12-22  sign-off, release 4.0   +0.36   0.00     +0.13    n/a       0      804,679        clean checkout of 84e5509; OPEN, 30/30 mutants
+045    2026-12-22  partial sign-off        +0.42   0.00     +0.12    n/a       n/a    788,959        clock top candidate, 40h: mean 4.39, skew 0.61
 =====  ==========  ======================  ======  =======  =======  ========  =====  =============  ==========================================
