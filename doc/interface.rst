@@ -478,6 +478,7 @@ Release  Layout                                    ID[31:24]
 2.0      second base layers                        10h
 3.0      third base layers                         20h
 4.0      fourth base layers                        30h
+5.0      fifth base layers (candidate)             40h
 =======  ========================================  ==============
 
 RO/C registers are cleared by any write. Their counts saturate at FFFFh. When a
